@@ -184,7 +184,9 @@ entry *i* lies in the line at host byte address
 A page entry is 64 bits. Bit 0 is the present bit. The physical address of
 the page is the entry with bits *s*-1 to 0 cleared; bits *s*-1 to 1 are
 ignored. Two entries are contiguous when both are present and the second
-page's physical address equals the first's plus 2^\ *s*.
+page's physical address equals the first's plus 2^\ *s*. The sum is taken
+without wrap, so a page at the top of the 64-bit space is not contiguous with
+page 0.
 
 4.3 Check and translation
 -------------------------
