@@ -265,30 +265,30 @@ run.
 The registers are listed below by byte address. Fabric-side registers answer
 at once; core-side registers are held in the core domain.
 
-=======  ================  ======  ====  ======================================
-Address  Name              Access  Side  Description
-=======  ================  ======  ====  ======================================
-0x000    ``ID``            RO      fab   0x4D54_5401
-0x004    ``CTRL``          RW      fab   Bit 0 ``enable``
-0x008    ``TABLE_BASE_LO`` RW      fab   Bits 31:6 of the table base; 5:0 read 0
-0x00C    ``TABLE_BASE_HI`` RW      fab   Bits 63:32 of the table base
-0x010    ``STATUS``        RO      fab   Bit 0 core in reset, bit 1 core enabled,
-                                         bit 2 command busy
-0x014    ``CMD``           RW      fab   Bits 1:0 command (section 5.2)
-0x018    ``CMD_KEY``       RW      fab   Key for command 1
-0x01C    ``CMD_STATUS``    RW      fab   Bit 0 busy, bit 1 done (write 1 to clear)
-0x020    ``FAULT_STATUS``  RW      core  Bits 6:1 set by a run with that fault
-                                         code; write 1 to clear
-0x024    ``FAULT_INFO``    RO      core  Bits 2:0 code and bits 27:16 tag of the
-                                         first fault run after ``FAULT_STATUS``
-                                         was last all clear
-0x040    ``CNT_REQUESTS``  RW      core  Requests accepted
-0x044    ``CNT_RUNS``      RW      core  Runs taken by the DMA engine
-0x048    ``CNT_DESC_MISS`` RW      core  Descriptor host reads issued
-0x04C    ``CNT_LINE_MISS`` RW      core  Line host reads issued
-0x050    ``CNT_JOINS``     RW      core  Segments that joined a fetch in flight
-0x054    ``CNT_FAULTS``    RW      core  Fault runs taken by the DMA engine
-=======  ================  ======  ====  ======================================
+=======  ==================  ======  ====  ======================================
+Address  Name                Access  Side  Description
+=======  ==================  ======  ====  ======================================
+0x000    ``ID``              RO      fab   0x4D54_5401
+0x004    ``CTRL``            RW      fab   Bit 0 ``enable``
+0x008    ``TABLE_BASE_LO``   RW      fab   Bits 31:6 of the table base; 5:0 read 0
+0x00C    ``TABLE_BASE_HI``   RW      fab   Bits 63:32 of the table base
+0x010    ``STATUS``          RO      fab   Bit 0 core in reset, bit 1 core enabled,
+                                           bit 2 command busy
+0x014    ``CMD``             RW      fab   Bits 1:0 command (section 5.2)
+0x018    ``CMD_KEY``         RW      fab   Key for command 1
+0x01C    ``CMD_STATUS``      RW      fab   Bit 0 busy, bit 1 done (write 1 to clear)
+0x020    ``FAULT_STATUS``    RW      core  Bits 6:1 set by a run with that fault
+                                           code; write 1 to clear
+0x024    ``FAULT_INFO``      RO      core  Bits 2:0 code and bits 27:16 tag of the
+                                           first fault run after ``FAULT_STATUS``
+                                           was last all clear
+0x040    ``CNT_REQUESTS``    RW      core  Requests accepted
+0x044    ``CNT_RUNS``        RW      core  Runs taken by the DMA engine
+0x048    ``CNT_DESC_MISS``   RW      core  Descriptor host reads issued
+0x04C    ``CNT_LINE_MISS``   RW      core  Line host reads issued
+0x050    ``CNT_JOINS``       RW      core  Segments that joined a fetch in flight
+0x054    ``CNT_FAULTS``      RW      core  Fault runs taken by the DMA engine
+=======  ==================  ======  ====  ======================================
 
 Counters are 32 bits and wrap. A write to a counter clears it, whatever the
 data. A core reset clears the core-side registers, and a fabric reset clears
@@ -343,11 +343,15 @@ scan clock. In the mode ``func`` both are low.
 ----------
 
 Each reset is asserted and released at any time, for at least its minimum
-length, with both clocks running. A reset of one domain alone is taken at
-the next edges of that domain's clock. Both resets low at the same time take
-effect at once. Every output of a domain is at its reset value while that
-domain is in reset, and no port accepts a transfer while the logic behind it
-is in reset.
+length, with both clocks running. A reset of one domain alone is sampled by
+that domain's clock through two stages. The domain enters reset at the second
+rising edge of its clock after the reset input falls, and leaves it at the
+second rising edge after the input rises. A transfer on a port of the domain
+can still complete at the edge at which the domain enters reset, and none
+completes after it until the domain has left reset. Both resets low at the
+same time put both domains in reset at once, without waiting for an edge.
+Every output of a domain is at its reset value while that domain is in
+reset, and no port accepts a transfer while the logic behind it is in reset.
 
 ================  ==============  =============================================
 Reset             Minimum length  What it clears

@@ -740,3 +740,11 @@ from ``model/``.
 The ordering protocol is model-checked in Murphi by one model of the messages
 and one of the slot-table pipeline cycle by cycle. The models are in
 ``model/murphi`` and are run by ``make model``.
+Their sizes, the rules that they fixed, the counterexamples found and what
+they leave out are given in the Warmouth-MTT Ordering Protocol Models. Two
+rules came from them. A return with an error in the cycle in which a lookup
+is decided makes the claim failed, so the new slot waits for the older slots
+on the set and issues its own read instead of joining a fetch that has
+already failed. An invalidation reports done only when intake is blocked,
+every stage from the descriptor read to the splitter's output register (an
+open run included) is empty, the slot table is empty and no tag is owed.
