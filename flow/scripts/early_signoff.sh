@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# =============================================================================
+# early_signoff.sh
+# Early sign-off run on the placed database
+# =============================================================================
+
+set -euo pipefail
+
+placed=${1:?placed database}
+cd "$(dirname "$0")/../.."
+
+if [ ! -e "$placed" ]; then
+  echo "early_signoff: $placed does not exist" >&2
+  exit 1
+fi
+
+# signoff exits 1 on FAIL and 2 on ERROR; the best early verdict is PARTIAL
+set +e
+signoff run signoff/warmouth_mtt.toml --early "$placed" | tee build/flow/early_signoff.log
+status=${PIPESTATUS[0]}
+set -e
+
+verdict=$(tail -n 1 build/flow/early_signoff.log)
+if [ "$status" -ne 0 ] || [[ "$verdict" != "SIGNOFF PARTIAL"* ]]; then
+  echo "early_signoff: $verdict (exit $status)" >&2
+  exit 1
+fi
