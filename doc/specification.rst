@@ -200,8 +200,9 @@ A fill writes ``valid`` as the descriptor's valid bit with its shift in 12 to
 when ``valid`` is set and ``key`` equals ``req_key``. Keys that share bits
 15:8 share one entry, and keys that differ only in bits 7:0 also share one
 descriptor block in host memory, of which only the key in its ``key`` field is
-usable. An invalidation writes 0 to ``desc_lo``. Command 1 clears the entry at
-``CMD_KEY[15:8]`` whichever key it holds.
+usable. An invalidation writes 0 to ``desc_lo``. Command 1 first reads the
+entry at ``CMD_KEY[15:8]`` and clears it only if it holds ``CMD_KEY``, so a
+key that shares the entry stays cached.
 
 3.2 Line banks and tags
 -----------------------
@@ -335,7 +336,8 @@ listed below, and ``done`` is reported when it ends.
 =====  ==============================================  ======
 Code   Sweep                                           Cycles
 =====  ==============================================  ======
-1      Writes 0 to ``desc_lo`` at ``CMD_KEY[15:8]``    1
+1      Reads ``desc_lo`` at ``CMD_KEY[15:8]`` and      2 or 3
+       writes 0 there if it holds ``CMD_KEY``
 2      Writes 0 to every ``desc_lo`` word              256
 3      Writes 0 to every ``line_tag`` word             256
 =====  ==============================================  ======

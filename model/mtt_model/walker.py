@@ -243,7 +243,9 @@ class TranslationModel:
 
         operation, key = item[1], item[2]
         if operation == CMD_INV_KEY:
-            self.descriptors[(key >> 8) & 0xFF] = None
+            cached = self.descriptors[(key >> 8) & 0xFF]
+            if cached is not None and cached.key == key:
+                self.descriptors[(key >> 8) & 0xFF] = None
         elif operation == CMD_INV_DESC:
             self.descriptors = [None] * CACHE_ENTRIES
         elif operation == CMD_INV_LINES:

@@ -233,6 +233,20 @@ def test_invalidate_key_and_descriptors(memory, model, region):
     assert model.counters["desc_miss"] == 3
 
 
+def test_invalidate_key_keeps_a_key_sharing_the_entry(model, region):
+    space = region()
+    space.map_contiguous(0, 8, 0x0000_0001_0000_0000)
+    model.translate([request(0)])
+
+    model.command(CMD_INV_KEY, KEY ^ 0x0001_0000)
+    assert model.translate([request(0)])[0].fault == FAULT_NONE
+    assert model.counters["desc_miss"] == 1
+
+    model.command(CMD_INV_KEY, KEY)
+    assert model.translate([request(0)])[0].fault == FAULT_NONE
+    assert model.counters["desc_miss"] == 2
+
+
 def test_command_waits_for_requests_in_flight(model, region):
     space = region()
     space.map_contiguous(0, 8, 0x0000_0001_0000_0000)
