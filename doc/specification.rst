@@ -232,7 +232,7 @@ of up to 1,048,575 bytes covers at most 257 pages of 4 KB, which span at most
 5.1 Slots
 ---------
 
-The slot table holds ``NUM_SLOTS`` slots (``mtt_pkg``, 16, with 12 to 20
+The slot table holds ``NUM_SLOTS`` slots (``mtt_pkg``, 20, with 12 to 20
 allowed). Slots form a circular buffer in segment order and are released only
 from the head, so runs leave in request order. Each slot holds its segment,
 its presence bit, the state of its fetch and the host-read tag that it waits
@@ -529,19 +529,17 @@ The lower-right corner, 0.45 *W* by 0.4 *H*, belongs to the DMA engine's
 buffer array and holds no cell, wire or pin of this block. The L covers
 0.82 *WH* = 1.312 *H*\ :sup:`2`. The outline is resized at first synthesis so
 that cells and macros fill 48% of the L, and it is fixed at RTL freeze. The
-first cut and the final figures are listed below.
+first cut and the figures set at synthesis with 20 slots are listed below.
+With 8,046 scan flops in, cells and macros fill 48.0% of the L at the
+floorplan (run record "Placement with 20 slots").
 
 ==================================  ===================  ====================
 Figure                              First cut            Final
 ==================================  ===================  ====================
-*W* by *H*                          256 by 160 µm        To be set from the
-                                                         first synthesis
-Notch                               115.2 by 64 µm       To be set from the
-                                                         first synthesis
-L area                              33,587 µm²           To be set from the
-                                                         first synthesis
-Standard cell area at 48%           6,993 µm²            To be set from the
-                                                         first synthesis
+*W* by *H*                          256 by 160 µm        246.4 by 154 µm
+Notch                               115.2 by 64 µm       110.88 by 61.6 µm
+L area                              33,587 µm²           31,115 µm²
+Standard cell area at 48%           6,993 µm²            5,806 µm²
 ==================================  ===================  ====================
 
 The final height is *H* = √(*A* / 1.312), with *A* = (standard cell area +
@@ -677,9 +675,10 @@ port takes 20% in ``shift``.
 10.4 Area and slots
 -------------------
 
-The area plan is about 50,000 placed cells, of which the slot table is about
-a quarter at 16 slots, or about 780 cells for each slot. The slot count is the
-main area lever. The estimates and the final choice are listed below.
+The area plan is about 50,000 placed cells, of which the slot table was
+planned at about a quarter. The slot count is the main area lever. The
+estimates of the plan, the counts of the first synthesis and placement and the
+choice are listed below.
 
 ===============================  ============================================
 Figure                           Value
@@ -687,15 +686,19 @@ Figure                           Value
 ``NUM_SLOTS`` 12                 About 46,900 cells (estimate)
 ``NUM_SLOTS`` 16 (planned)       About 50,000 cells (estimate)
 ``NUM_SLOTS`` 20                 About 53,100 cells (estimate)
-Cells after first synthesis      To be set from the first synthesis
-Final ``NUM_SLOTS``              To be set from the first synthesis
+16 slots, synthesized            36,465 cells (slot table 11,251)
+16 slots, placed                 40,072 instances, 35,162 logic cells
+20 slots, synthesized            39,902 cells
+20 slots, placed                 43,049 instances, 38,209 logic cells
+Chosen ``NUM_SLOTS``             20, the count within 12 to 20 nearest to
+                                 50,000 placed cells
 ===============================  ============================================
 
 A slot is held from its lookup until its line has returned and been read out,
 so a stream of misses to distinct lines keeps at most ``NUM_SLOTS`` line
-reads over one host round trip. With 16 slots, misses to distinct lines run
-at one line a cycle as long as a slot is held for at most 16 cycles
-(18.8 ns). A longer holding time of *t* cycles gives 16 / *t* lines a cycle.
+reads over one host round trip. With 20 slots, misses to distinct lines run
+at one line a cycle as long as a slot is held for at most 20 cycles
+(23.5 ns). A longer holding time of *t* cycles gives 20 / *t* lines a cycle.
 At most ``NUM_SLOTS`` + 1 reads are in
 flight (21 at 20 slots), which the 32 tags cover. After a core reset alone the
 owed tags are still held, and new reads wait for a free tag until their

@@ -1,0 +1,67 @@
+======================================
+Trial through routing on the L outline
+======================================
+
+1 Purpose
+=========
+
+The outline is drawn as a polygonal die and core (the L itself) rather than
+as the bounding rectangle with blockages over the notch. That choice holds
+only if every stage takes the polygon, so the placed design of commit 870b0b6
+was taken on through the tree, global route and detailed route with
+``make -C flow route``. These stages are not yet tuned; the run was made to
+test the outline and to see what the floorplan leaves for them.
+
+2 First attempt
+===============
+
+With 12 um bank channels and 24 um of room for the splitter, the lower leg
+left a strip of 9.6 um of rows between the left edge and ``line_bank0``. All
+512 capture flops of the host-read return were placed there, beside the 520
+return pins. Hold repair after global route added 750 buffers, and the
+detailed placement that follows it failed:
+
+.. code-block:: text
+
+   Total Placement Failures:        133
+   [INFO DPL-0035]  u_host_read/return_data\[5\]_reg
+   [ERROR DPL-0036] Detailed placement failed.
+
+The SRAM channels need room only for the hold buffers on the SRAM inputs, so
+``hooks/macros.tcl`` now gives the bank channels 10 um and the splitter 18 um.
+The strip at the left edge is then 19.6 um of rows.
+
+3 Second attempt
+================
+
+The second attempt ran through detailed route and fill. The table below
+compares the two.
+
+=============================== ============= ==============
+Figure                           First         Second
+=============================== ============= ==============
+clk_core WNS at placement (ps)   97.0          121.8
+hold buffers after the tree      1,645         7,022
+global route overflow            0             0
+hold buffers after global route  750           209
+detailed placement after GRT     133 failures  legal
+detailed route violations        not reached   0
+wire length (um)                 not reached   431,689
+vias                             not reached   473,225
+detailed route time (8 threads)  not reached   24.6 min
+=============================== ============= ==============
+
+Global route used at most 32.2% of any layer (M6), with no overflow on M2 to
+M7, so no soft blockage was put at the mouths of the SRAM channels. The
+detailed router finished with no violation and no antenna violation on the
+polygonal outline.
+
+4 Open
+======
+
+The tree left 4,916 hold violations in the second attempt, the worst of them
+-79.7 ps at ``u_line_lookup/line_tag/macro/wd_in[22]``, against a worst of
+about -27 ps in the first. The SRAMs share one macro tree, whose arrival moves
+with the placement; taking their clock pins onto the register tree is the
+next change for the tree stage. The GDS stream and the sign-off routing and
+deck checks have not been run on the polygon yet.
