@@ -27,7 +27,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: platform design-files synth floorplan place cts route restart check early \
+.PHONY: platform design-files synth floorplan place cts route finish restart check early \
 	check-floorplan vt-share unit-cells report-place image test-check-floorplan \
 	test-vt-share clean
 
@@ -48,7 +48,8 @@ $(PLATFORM)/config.mk: platform/derive_platform.py
 # prerequisites. These are the rest: a stage's result is removed when one of
 # its inputs is newer, and ORFS then rebuilds it and every stage after it.
 SYNTH_INPUTS     := settings/synth.mk synth/synth.tcl synth/clock_gate_map.v
-FLOORPLAN_INPUTS := settings/floorplan.mk hooks/scan_swap.tcl pin_order/run_pins.txt
+FLOORPLAN_INPUTS := settings/floorplan.mk hooks/notch.tcl hooks/pins.tcl hooks/scan_swap.tcl \
+                    pin_order/run_pins.txt
 MACRO_INPUTS     := hooks/macro_checks.tcl
 PDN_INPUTS       := hooks/pdn_post.tcl hooks/supply_checks.tcl
 PLACE_INPUTS     := settings/place.mk
@@ -96,6 +97,9 @@ cts: platform design-files restart
 
 route: platform design-files restart
 	$(ORFS) route
+
+finish: platform design-files restart
+	$(ORFS) finish
 
 # -----------------------------------------------------------------------------
 # Checks and reports on the placed design

@@ -7,19 +7,18 @@ Own flow checks seen to fail
 
 The flow through placement stops on each of the faults below. The following
 table names the check, the hook or script that holds it and the stage at which
-it runs.
+it runs. ``check_placement`` also runs after detailed placement.
 
-============================ ================================== =====================
-Fault                         Check                              Stage
-============================ ================================== =====================
-SDC name that matches nothing ``hooks/synth_post.tcl``           1_synth
-unconstrained endpoint        ``hooks/constraint_checks.tcl``    1_synth, 3_5, 4_1
-illegal macro                 ``hooks/macro_checks.tcl``,        2_2, 3_5
-                              ``check_placement``
-unconnected supply            ``hooks/supply_checks.tcl``        2_4, 3_5
-floorplan and scan targets    ``scripts/check_floorplan.tcl``    after 3_place
-SLVT share over 35%           ``scripts/vt_share.py``            after 1_2 and 3_place
-============================ ================================== =====================
+============================= =============================== =====================
+Fault                         Check                           Stage
+============================= =============================== =====================
+SDC name that matches nothing ``hooks/synth_post.tcl``        1_synth
+unconstrained endpoint        ``hooks/constraint_checks.tcl`` 1_synth, 3_5, 4_1
+illegal macro                 ``hooks/macro_checks.tcl``      2_2, 3_5
+unconnected supply            ``hooks/supply_checks.tcl``     2_4, 3_5
+floorplan and scan targets    ``scripts/check_floorplan.tcl`` after 3_place
+SLVT share over 35%           ``scripts/vt_share.py``         after 1_2 and 3_place
+============================= =============================== =====================
 
 2 Failures met in the flow itself
 =================================
@@ -68,9 +67,10 @@ table taken off VDD. Each check stopped with these lines:
 
 ``check_floorplan.tcl`` and ``vt_share.py`` keep their bad inputs in
 ``tests/cases``, and ``make -C flow test-check-floorplan test-vt-share`` shows
-both failing. The bad floorplan gave 18 failures (outline, utilization, notch,
-pin side, pin order, SRAM places, a plain flop, scan ports and supplies), and
-the netlist with 4 SLVT cells of 7 was rejected at 57.1%.
+both failing. On the rectangular die with the notch keep-outs, the bad
+floorplan gave 20 failures (no keep-out over the notch, utilization, an SRAM
+in the notch, pin side and order, SRAM places, a plain flop, scan ports and
+supplies), and the netlist with 4 SLVT cells of 7 was rejected at 57.1%.
 
 4 Not covered
 =============

@@ -5,11 +5,11 @@ Trial through routing on the L outline
 1 Purpose
 =========
 
-The outline is drawn as a polygonal die and core (the L itself) rather than
-as the bounding rectangle with blockages over the notch. That choice holds
-only if every stage takes the polygon, so the placed design of commit 870b0b6
-was taken on through the tree, global route and detailed route with
-``make -C flow route``. These stages are not yet tuned; the run was made to
+The outline was first drawn as a polygonal die and core (the L itself)
+rather than as the bounding rectangle with blockages over the notch. That
+choice holds only if every stage takes the polygon, so the placed design of
+commit 870b0b6 was taken on through the tree, global route and detailed route
+with ``make -C flow route``. These stages are not yet tuned; the run was made to
 test the outline and to see what the floorplan leaves for them.
 
 2 First attempt
@@ -56,7 +56,29 @@ M7, so no soft blockage was put at the mouths of the SRAM channels. The
 detailed router finished with no violation and no antenna violation on the
 polygonal outline.
 
-4 Open
+4 Final report on the polygon
+=============================
+
+The RTL then moved to commit f6e2524, and the flow ran again from synthesis
+through ``make -C flow orfs-finish``. Detailed route again ended with no
+violation (476,381 vias, 26.3 min), and fill passed, but ORFS's final report
+stopped where it removes the routing obstructions before writing the DEF:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+   Error: final_report.tcl, 16 ODB-1111
+
+A polygonal die makes such obstructions over the notch, and the stock final
+report deletes every obstruction. Since not every stage takes the polygon, the
+die and core are now the bounding rectangle of the L. ``hooks/notch.tcl``
+cuts the rows back from the notch by the core margin, puts a hard placement
+blockage over the notch and that margin, and an obstruction on each of M1 to
+M7 over the notch, standing off its edges by the layer's spacing. The power
+grid generator leaves the obstructed area empty, and the run pins stay on the
+notch's edges.
+
+5 Open
 ======
 
 The tree left 4,916 hold violations in the second attempt, the worst of them

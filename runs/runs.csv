@@ -2,5 +2,7 @@ run,rtl,stage,clk_core_wns_ps,clk_core_tns_ps,clk_fabric_wns_ps,hold_ps,overflow
 first_synthesis,870b0b6,1_synth,,,,,,,14367,synthesis_first.rst
 first_placement,870b0b6,3_place,97.0,0.0,990.8,-14.5,,,14510,placement_first.rst
 route_trial_1,870b0b6,5_1_grt (failed in detailed placement),,,,,0,,,route_trial.rst
-second_placement,870b0b6,3_place,121.8,0.0,968.1,-14.5,,,14514,placement_first.rst
+second_placement,870b0b6,3_place,121.8,0.0,968.1,-14.5,,,,placement_first.rst
 route_trial_2,870b0b6,5_route,,,,,0,0,,route_trial.rst
+placement_slots20,2f3d524,3_place,143.9,0.0,966.4,-14.6,,,,placement_slots20.rst
+placement_rectangle,2f3d524,3_place,140.5,0.0,967.5,-14.3,,,15105,placement_rectangle.rst

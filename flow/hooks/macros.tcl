@@ -20,8 +20,8 @@ lassign $::env(NOTCH_AREA) notch_x0 notch_y0 notch_x1 notch_y1
 # Each pair faces its pins into a shared channel. The descriptor channel also
 # holds the key compare, and the bank channels the hold buffers on the SRAM
 # inputs (about five for each input at the fast corner). Left of the banks
-# stay about 21 um for the 512 capture flops of the host-read return, which
-# failed to legalize at global route in a strip of 10.7 um.
+# stay about 20 um of rows for the 512 capture flops of the host-read return,
+# which could not be legalised after hold repair in a strip of 9.6 um.
 set descriptor_channel 20.0
 set bank_channel       10.0
 set pair_gap            4.32

@@ -71,28 +71,50 @@ if {![near $notch_x1 $width] || ![near $notch_y0 0]
   fail "notch $::env(NOTCH_AREA) is not the lower-right 0.45 W by 0.4 H"
 }
 
-set corners {}
-set points [[$block getDieAreaPolygon] getPoints]
-for {set i 0} {$i < [$points size]} {incr i} {
-  set point [$points get $i]
-  set corner [format "%.3f %.3f" [um [$point getX]] [um [$point getY]]]
-  if {$corner ne [lindex $corners 0]} {
-    lappend corners $corner
+# The die is the L's bounding rectangle. A hard placement blockage and an
+# obstruction on every routing layer cover the notch, each to within its
+# layer's spacing of the notch's edges.
+set notch_left [expr {round($notch_x0 * $::dbu)}]
+set notch_top  [expr {round($notch_y1 * $::dbu)}]
+set die_right  [$die xMax]
+set reach      50
+
+set placement_cover 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= $notch_left && [$box yMin] <= 0
+      && [$box xMax] >= $die_right && [$box yMax] >= $notch_top} {
+    set placement_cover 1
   }
 }
-set expected [list [list 0 0] [list $notch_x0 0] [list $notch_x0 $notch_y1] \
-  [list $width $notch_y1] [list $width $height] [list 0 $height]]
-set outline_ok [expr {[llength $corners] == 6}]
-foreach corner $expected {
-  if {[format "%.3f %.3f" {*}$corner] ni $corners} {
-    set outline_ok 0
+set uncovered {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box xMin] <= $notch_left + $reach && [$box yMin] <= 0
+        && [$box xMax] >= $die_right && [$box yMax] >= $notch_top - $reach} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend uncovered [$layer getName]
   }
 }
-if {$outline_ok} {
-  pass [format "outline is an L of %.2f x %.2f um less a notch of %.2f x %.2f um" \
+if {[[$block getDieAreaPolygon] isRect] && $placement_cover && ![llength $uncovered]} {
+  pass [format "die %.2f x %.2f um with the notch of %.2f x %.2f um kept out on every layer" \
     $width $height [expr {$notch_x1 - $notch_x0}] [expr {$notch_y1 - $notch_y0}]]
 } else {
-  fail "die outline {$corners} is not the L"
+  if {![[$block getDieAreaPolygon] isRect]} {
+    fail "die is not the L's bounding rectangle"
+  }
+  if {!$placement_cover} {
+    fail "no hard placement blockage covers the notch"
+  }
+  if {[llength $uncovered]} {
+    fail "no obstruction covers the notch on [join $uncovered {, }]"
+  }
 }
 set l_area [expr {$width * $height - ($notch_x1 - $notch_x0) * ($notch_y1 - $notch_y0)}]
 
@@ -127,8 +149,6 @@ if {abs($start_share - $start_utilization) > $start_tolerance} {
 # Keep-outs
 # -----------------------------------------------------------------------------
 
-set notch_left [expr {round($notch_x0 * $::dbu)}]
-set notch_top  [expr {round($notch_y1 * $::dbu)}]
 proc in_notch {box} {
   return [expr {[$box xMax] > $::notch_left && [$box yMin] < $::notch_top}]
 }

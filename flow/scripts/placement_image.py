@@ -50,8 +50,12 @@ def main():
     canvas = picture.create_cell("placement")
     layers = {name: picture.layer(index + 1, 0) for index, (name, _) in enumerate(SHOWN)}
 
-    outline = source.find_layer(db.LayerInfo("OUTLINE"))
-    canvas.shapes(layers["outline"]).insert(top.shapes(outline))
+    # The die less its placement blockage, which covers the notch
+    outline = db.Region(top.shapes(source.find_layer(db.LayerInfo("OUTLINE"))))
+    blockage = source.find_layer(db.LayerInfo("PLACEMENT_BLK"))
+    if blockage is not None:
+        outline -= db.Region(top.shapes(blockage))
+    canvas.shapes(layers["outline"]).insert(outline)
     for instance in top.each_inst():
         name = instance.cell.name
         if name.upper().startswith("VIA"):

@@ -9,19 +9,20 @@
 
 # L in a 1.6 : 1 rectangle of W 246.4 by H 154 um, sized at the synthesis
 # with 20 slots so that cells and SRAMs (14,950 um2 with the scan flops) fill
-# 48% of the L (31,115 um2). The lower-right notch, 0.45 W by 0.4 H, belongs to the
-# DMA engine's buffer array and holds no cell, wire or pin of this block. Die
-# and core are drawn as the L itself, and the core lies 1.08 um (four rows)
-# inside the die on every edge, the notch's included.
-export DIE_AREA     = 0 0 135.52 0 135.52 61.6 246.4 61.6 246.4 154 0 154
-export CORE_AREA    = 1.08 1.08 134.44 1.08 134.44 62.68 245.32 62.68 245.32 152.92 1.08 152.92
+# 48% of the L (31,115 um2). The lower-right notch, 0.45 W by 0.4 H, belongs to
+# the DMA engine's buffer array and holds no cell, wire or pin of this block.
+# Die and core are the bounding rectangle, since ORFS's final report cannot
+# remove the obstructions that a polygonal die brings, and hooks/notch.tcl
+# keeps the notch clear. The core lies 1.08 um (four rows) inside the die.
+export DIE_AREA     = 0 0 246.4 154
+export CORE_AREA    = 1.08 1.08 245.32 152.92
 export NOTCH_AREA   = 135.52 0 246.4 61.6
 
 # -----------------------------------------------------------------------------
 # Pins and macros
 # -----------------------------------------------------------------------------
 
-export FOOTPRINT_TCL        = $(FLOW_DIR)/hooks/pins.tcl
+export FOOTPRINT_TCL        = $(FLOW_DIR)/hooks/footprint.tcl
 export RUN_PIN_ORDER        = $(FLOW_DIR)/pin_order/run_pins.txt
 export SIDE_PIN_LAYER       = M4
 export TOP_PIN_LAYER        = M5

@@ -3,9 +3,9 @@
 # Floorplan that check_floorplan must reject
 # =============================================================================
 #
-# The die is the full 256 x 160 rectangle with no notch, a line bank stands in
-# the notch, a run pin sits on the top edge and a functional flop has no scan
-# twin. There is one scan input and no supply net.
+# The die is a 256 x 160 rectangle with no keep-out over the notch, a line
+# bank stands in the notch, a run pin sits on the top edge and a functional
+# flop has no scan twin. There is one scan input and no supply net.
 
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;

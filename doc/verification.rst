@@ -1,0 +1,338 @@
+=======================================
+Warmouth-MTT Testbench and Verification
+=======================================
+
+1. Design
+=========
+
+The top-level testbench ``warmouth_mtt_tb`` drives every port of
+``warmouth_mtt`` from models of its neighbours and checks the block against
+the Warmouth-MTT Interface Specification. It was written from that
+specification and from the Warmouth-MTT Architecture Plan, sections 1, 2, 5
+and 6, without reference to the units of the RTL. It instantiates the design
+once as ``dut`` and reads nothing inside it. It uses no DPI, overrides no
+parameter and writes no file.
+
+The bench runs on Verilator (``--binary --timing``) from the project root,
+once for each run of section 4. ``clk_core`` takes its period from
+``+period_ns``, and ``clk_fabric`` runs at 2.5 ns with an offset of 0.313 ns,
+so the two clocks drift against each other. Inputs change a quarter period
+after the rising edge of their clock, and outputs are sampled at the edge. A
+run ends with ``BENCH PASS`` only when every check has passed. The first
+failed check prints its time, the port values involved and ``BENCH FAIL``
+with the reason (``+max_errors=N`` lets a run go on to N failures, and
+``+verbose=1`` lists every request, run and host read).
+
+The sources are listed in the following table.
+
+===========================  ================================================
+File                         Contents
+===========================  ================================================
+``tb/mtt_tb_pkg.sv``         Transactions, register map, host memory and
+                             reference model
+``tb/warmouth_mtt_tb.sv``    Clocks, the design, run control and test choice
+``tb/mtt_tb_state.svh``      State shared by the bench units
+``tb/mtt_tb_checks.svh``     Scoreboard and port assertions
+``tb/mtt_tb_agents.svh``     Request driver, host-read fabric, DMA sink and
+                             AHB-Lite master
+``tb/mtt_tb_helpers.svh``    Regions, traffic, resets and register sequences
+``tb/mtt_tb_tests.svh``      Test sequences selected by ``+test``
+===========================  ================================================
+
+2. Neighbour models
+===================
+
+2.1 Host memory
+---------------
+
+Host memory is sparse. It holds 64-byte lines in an associative array, and a
+line never written reads as 0, so a descriptor there is invalid and a page
+entry there is not present. Descriptor tables are placed at
+0x7000_0000_0000_0000 and 0x7000_0001_0000_0000, and page arrays below
+2\ :sup:`60`, so every host read is classed as a descriptor read or a line
+read by its address. The ignored bits *s*-1 to 1 of every page entry carry
+random data.
+
+2.2 Host-read fabric
+--------------------
+
+The fabric takes reads under a random ``hrd_req_ready`` and copies the line
+when it takes the read. It returns each read once, after a random latency
+and in random order, and holds a return on the port until it is taken. A
+test can make every read of a line fail, or only the next *n*, and can hold
+the reads of a line until it releases them at a chosen cycle. A failed
+return carries the inverted line, which the block must ignore. When both
+resets are low together, the fabric drops every outstanding read.
+
+2.3 DMA sink, request driver and AHB-Lite master
+-------------------------------------------------
+
+The DMA sink drives ``run_ready`` high with a set probability or holds it
+low. The request driver presents requests from a queue, with idle gaps or as
+a random stream, and holds valid and payload until the request is taken,
+also across resets. The AHB-Lite master makes single transfers of any
+``ahb_hsize``, back-to-back transfers whose address phases overlap the
+previous data phase, IDLE and BUSY transfers, and a NONSEQ transfer during
+which ``ahb_hready`` is pulled low as by another slave's wait state.
+
+3. Checks
+=========
+
+3.1 Reference model and scoreboard
+----------------------------------
+
+The reference model translates each request at the edge that accepts it,
+from host memory and the table base that software last enabled. It follows
+the Interface Specification, section 4: the four checks in their order,
+offsets computed at 72 bits, zero length, merging of up to eight
+contiguous present pages across line boundaries, and the run rules of late
+faults 5 and 6. The scoreboard compares every field of every run with the
+model, in request order. A request ends at its one run with ``run_last``,
+and a run taken with no request in flight fails. A core reset ends the
+requests in flight, so any later run of theirs fails as unexpected.
+
+Where a test rewrites host memory and then issues an invalidation, a request
+in flight between the change and the moment the bench reads ``done`` may
+match either the earlier or the new contents. Requests accepted after that
+read must match the new contents.
+
+3.2 Port assertions
+-------------------
+
+The assertions below are checked at every edge of the clock named.
+
+==========================================  =================================
+Assertion                                   Clock
+==========================================  =================================
+Once a reset is taken, ``req_ready``,       ``clk_core``
+``run_valid``, ``hrd_req_valid`` and
+``hrd_rsp_ready`` are low and no transfer
+completes
+``req_ready`` stays low for 256 edges       ``clk_core``
+after ``rst_core_n`` rises
+``hrd_rsp_ready`` is high from the ninth    ``clk_core``
+edge after the core domain leaves reset
+``run_*`` and ``hrd_req_*`` hold valid and  ``clk_core``
+payload until taken, unless a core reset
+has fallen
+``req_ready`` and ``hrd_rsp_ready`` do not  ``clk_core``
+move between the input update and the
+next edge
+No host read on a tag still owed, every     ``clk_core``
+read 64-byte aligned, no line read again
+while its read is in flight
+No request accepted later than 20 ns after  ``clk_core``
+a fabric reset falls, or after
+``STATUS.core_enabled`` reads clear, until
+software sets ``enable`` again
+``ahb_hreadyout`` high and ``ahb_hresp``    ``clk_fabric``
+low once a fabric reset is taken
+An ERROR response takes exactly two         ``clk_fabric``
+cycles
+==========================================  =================================
+
+A reset of one domain alone is taken from the third edge of its clock after
+the pin falls, which allows for the two-stage synchronizer, and transfers at
+the first two edges are scored as usual. Both resets low together are taken
+at once. The line-read check compares reads issued since the last core
+reset, because reads issued before it stay owed.
+
+3.3 Sequence checks
+-------------------
+
+The sequences check the following as well:
+
+* ``CMD_STATUS.done`` is never read while a request accepted before the
+  ``CMD`` write is in flight or a read issued before it is owed, and done
+  and busy are never set together.
+* When the block is quiet, ``CNT_REQUESTS``, ``CNT_RUNS``, ``CNT_FAULTS``,
+  ``CNT_DESC_MISS`` and ``CNT_LINE_MISS`` equal the counts seen at the
+  ports, and ``FAULT_STATUS`` and ``FAULT_INFO`` equal their values derived
+  from the fault runs taken. ``CNT_JOINS`` is checked in one directed case.
+* Directed cases count the host reads of chosen lines and descriptors.
+* A core-side register answers ERROR while the core is in reset, and an
+  access within 40 ns of the core reset's end may answer either way. A
+  transfer caught by a fabric reset ends OKAY with read data 0.
+* Every read has returned and every request has ended when a run finishes.
+* A run stops after 200,000 to 300,000 ``clk_core`` cycles, a wait for the
+  block to drain or for an AHB transfer has its own limit, and 30,000 cycles
+  without a run or an accepted request while requests are in flight fail.
+
+4. Runs
+=======
+
+The runs are listed below with what each covers and the review rows of the
+Warmouth-MTT Design Review that each covers. Every run ends with the counter
+and fault-status comparison of section 3.3. Runs marked with a random start
+add ``+verilator+rand+reset+2 +verilator+seed+N``, which starts every flop
+and memory of the design at random values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Run
+     - Covers
+     - Review rows
+   * - ``+test=workload``
+     - 4,096 back-to-back single-line hits with one run each and
+       ``run_ready`` high, 64 uncontended hits, 1,024 hits that cross one
+       line boundary, then 3,000 mixed requests with misses, joins, set
+       conflicts, descriptor misses, faults and backpressure. Prints the
+       figures of section 5.
+     - R14
+   * - ``+test=collide +seed=2``
+     - Two requests on one set at 0 to 3 cycles apart, for one line and for
+       other lines in both orders, warm and cold, at fill latencies of 0, 5
+       and 10 cycles. Three requests on a cold line with the return at each
+       of 21 cycle offsets, with one read of the line. A request joining a
+       fetch that waits behind a conflict. A lookup that waits for a slot
+       while the table is full and a fill replaces its set's line, for 10
+       to 21 requests ahead of it.
+     - R1, R2, R13
+   * - ``+test=faults +seed=3``
+     - Every fault code. The order of the checks, unusable descriptors
+       (valid clear, key mismatch, shift 11 and 31), page shifts 12, 21 and
+       30. Zero length at the first byte, the last byte, one past and two
+       past. Addresses and lengths near 2\ :sup:`64`, including a region
+       that runs past it and the whole space as one region. Faults 5 and 6
+       in the first, a middle and the last line of 1 MB requests, on a
+       request's first page and on a line boundary. A failed descriptor
+       read. An error return on a line that two later requests joined, and
+       a later request that reads the line again.
+     - R5, R6, R7
+   * - ``+test=invalidate +seed=4``
+     - Each command with a line or descriptor miss outstanding and the data
+       rewritten, checking that the next request fetches the new contents.
+       One-key invalidation keeps other keys cached, also a key that shares
+       the entry. A command written right after a request is accepted while
+       its runs are held by ``run_ready``. ``CMD`` read-back, writes ignored
+       while busy, ``CMD_STATUS`` write 1 to clear, and commands under
+       random traffic.
+     - R8
+   * - ``+test=registers +seed=5``
+     - Every register, unused addresses, byte and halfword sizes, IDLE and
+       BUSY transfers, ``ahb_hready`` low, back-to-back transfers, counter
+       clearing, ``FAULT_STATUS`` cleared bit by bit, ``FAULT_INFO``,
+       ``CNT_JOINS`` and the ERROR response while the core is in reset.
+     - R4
+   * - ``+test=reset_core +seed=6``, random start
+     - Core resets in traffic at lengths from 20 ns up, at ten phases of a
+       core cycle, with reads owed and returned from 8 cycles before release
+       to 400 cycles after it, a core-side read and a request in the first
+       cycle after release, and at 16 steps of 1.25 ns through the
+       configuration, command and core-side register crossings.
+     - R3, R4, R12
+   * - ``+test=reset_fabric +seed=7``
+     - Fabric resets alone in traffic with ``req_valid`` held high, with the
+       fabric registers read back as cleared, intake closed until software
+       enables again, and fresh keys whose descriptors in the earlier table
+       would fault. An ID read in the first cycle after release. Transfers
+       caught by a reset. Resets at 16 steps through every crossing.
+     - R4, R9
+   * - ``+test=reset_both +seed=8``, random start
+     - Both resets together at 20 ns and at random phases with reads
+       outstanding, overlapping in both orders, an access in the first
+       cycle after release, and at 16 steps through every crossing.
+     - R3, R4, R12
+   * - ``+test=stalls +seed=9``
+     - Requests of up to 64 pages with ``run_ready`` down to 10%,
+       ``hrd_req_ready`` down to 15%, read latencies up to 300 cycles, and
+       ``run_ready`` held low for up to 600 cycles.
+     - R2, R5
+   * - ``+test=random +seed=1``
+     - 64 rounds of random traffic and backpressure, each ended by one of:
+       a core, fabric or joint reset, a memory change with its
+       invalidation, a table-base change, or a stretch of ``run_ready`` low.
+     - R1 to R9, R12, R13
+   * - ``+test=random +seed=2``
+     - As above with another seed.
+     - As above
+   * - ``+test=random +seed=3``, random start
+     - As above from a random start.
+     - As above
+
+5. Figures
+==========
+
+The workload run prints the figures below, measured on the design at the
+1.176 ns ``clk_core`` period. The rates count accepted requests or taken
+runs over the cycles from the first to the last of them, inclusive. The
+latency counts edges from the one that accepts a request to the one at which
+its first run is taken.
+
+===========================  ===============  =========================  ========
+Figure                       Bound            Traffic                    Measured
+===========================  ===============  =========================  ========
+``hit_request_rate``         at least 0.999   4,096 single-line hits     1.0000
+``hit_run_rate``             at least 0.999   the same hits              1.0000
+``hit_latency_cycles``       at most 12       64 uncontended hits        10
+``line_cross_request_rate``  none             1,024 hits over two lines  0.3377
+===========================  ===============  =========================  ========
+
+The workload run fails when either hit rate is below 0.999 or the latency
+is above 12 cycles. The line-crossing rate is reported only. In the workload
+the pages of one line are contiguous but the lines are not, so each request
+gives one run for each line, and such requests were accepted every third
+cycle. The Interface Specification, section 8, gives two cycles for these
+requests, one for each segment. With the pages contiguous across the line
+boundary, so that each request gives one run, the same traffic ran at 0.5015
+requests a cycle.
+
+6. Results
+==========
+
+All twelve runs of section 4 pass on the RTL as of the 20-slot slot table
+(``NUM_SLOTS`` 20), built with Verilator 5.046 and the kit's SRAM models with
+their write corrected to replace the word. Together they take 4.2 s and
+about 420,000 ``clk_core`` cycles. An earlier RTL failed the invalidate run,
+because invalidating one key dropped a cached descriptor of another key that
+shares its entry, which the Interface Specification, section 5.2, does not
+allow. The descriptor cache now compares the full key before it drops an
+entry.
+
+Each check was seen to fail once, on a copy of the bench with one fault
+planted in its own models. The planted faults are listed below with the
+failure that they gave.
+
+==============================================  ============================
+Planted fault                                   Failure reported
+==============================================  ============================
+Model run address off by 4 KB                   Run differs from the
+                                                reference model
+Model merges at most seven pages                Run differs from the
+                                                reference model
+Model checks rights before domain               Run differs from the
+                                                reference model
+Fabric never frees a returned tag               Host read issued on a tag
+                                                still owed
+Fabric drops a return and reissues it           Line read again while its
+                                                fetch is in flight
+Software enable never opens intake              Request accepted while
+                                                intake is closed
+Reset taken one edge after the pin falls        ``hrd_rsp_ready`` high while
+                                                the core is in reset
+Sweep counted as 400 cycles                     ``req_ready`` high inside the
+                                                sweep
+==============================================  ============================
+
+7. Not covered
+==============
+
+The following is not checked by the bench:
+
+* Scan shift. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+* Counter wrap at 2\ :sup:`32`, which no run reaches.
+* Physical pages near 2\ :sup:`64`, where the next page would wrap,
+  because test pages are drawn below 2\ :sup:`63`.
+* A rewrite of host memory that spans more than one line or descriptor
+  before one invalidation, because the model keeps two versions only.
+* A request on a key after its descriptor read failed, without an
+  invalidation in between, since the specification does not state whether a
+  failed descriptor is cached.
+* ``CNT_JOINS`` outside its one directed case, and the line-crossing rate,
+  which is reported without a bound.
+* The outcome of a command caught by a core reset. The bench checks only
+  that ``CMD_STATUS.busy`` clears and that the block translates again.
+* The exact edge at which a reset is taken. The bench allows two edges for a
+  reset of one domain alone and none for both together.

@@ -1,0 +1,95 @@
+# Warmouth-MTT
+
+Warmouth-MTT (level `warmouth_mtt`) is the memory key translation and
+protection walker of an RDMA SmartNIC port. It checks each request against a
+cached region descriptor, walks the region's flat page-address array through
+a line cache of four banks, and sends the physical extent to the DMA engine as
+runs of contiguous pages, in request order. Misses are filled by 64-byte host
+reads that return out of order, and a table of request slots with presence
+bits restores the order. The block runs at 850 MHz (`clk_core`, SS, 0.63 V,
+100 C) with a 400 MHz AHB-Lite register slave (`clk_fabric`), on ASAP7 cut to
+M1 to M7, with seven SRAMs (six `fakeram_256x128`, one `fakeram_256x64`).
+
+![Placement of the L outline, 20 slots](runs/placement.png)
+
+The block is **not signed off**. It has been placed, not routed: the clock
+trees, routing, GDS and the full `signoff` run are open (see below).
+
+## Targets and measured results
+
+Figures come from the runs named in the last column; the run records are in
+`runs/`, the table of runs in `runs/runs.csv`.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| clk_core setup at SS, placed (ideal clocks, OCV, uncertainty) | WNS no worse than -59 ps | +143.9 ps, TNS 0 | placement_slots20, 2f3d524 |
+| clk_fabric setup at SS, placed | met | +966.4 ps | placement_slots20, 2f3d524 |
+| Hit request rate | at least 0.999 a cycle | 1.0 | bench test=workload, 2f3d524 |
+| Hit run rate | at least 0.999 a cycle | 1.0 | bench test=workload, 2f3d524 |
+| Hit latency | at most 12 cycles | 10 | bench test=workload, 2f3d524 |
+| Line-crossing hit requests | reported | 0.338 a cycle | bench test=workload, 2f3d524 |
+| Placed cells | about 50,000 | 43,049 instances (38,209 logic) at `NUM_SLOTS` 20 | placement_slots20, 2f3d524 |
+| Starting utilization over the L | 48% | 48.0% floorplan, 48.1% placed | placement_slots20, 2f3d524 |
+| Outline | L in 1.6 : 1, notch 0.45 W by 0.4 H | 246.4 by 154 um, notch 110.88 by 61.6 um, L 31,115 um2 | placement_slots20, 2f3d524 |
+| SLVT share | at most 35% of cells | 18.9% synthesized, 15.1% placed | placement_slots20, 2f3d524 |
+| Layers | nothing above M7 | technology and settings hold M1 to M7 (no GDS yet) | placement_slots20, 2f3d524 |
+| Static IR drop | at most 3% a rail | not measured | open |
+| Ordering protocol | model-checked | both Murphi models pass, six faulty variants fail | `make model`, a924895 |
+| Mutants | signoff bars | passed, one survivor (see open items) | signoff --only mutants, f6e2524 |
+
+The SRAM paths rest on the kit's typical-only view and are estimates.
+
+## What is closed and what is open
+
+Closed at this point:
+- The RTL of every unit at full size, with all seven SRAMs, clock gates on
+  every register bank and slot, and scan ports declared.
+- The self-checking testbench (11 runs, about 70 s), passing under
+  `signoff run --only lock,design,bench`, and mutants under `--only mutants`.
+- The Murphi message and pipeline models (`make model`, outside CI), and the
+  Python reference model with its own tests.
+- Constraints for the modes `func` and `shift`, the seven-layer platform
+  derived at build time, synthesis, the L floorplan, the power grid on M1 to
+  M7, the scan flop swap, placement with repair at both corners, and the
+  early sign-off run on the placed database (SIGNOFF PARTIAL with lock,
+  placement, constrained, exceptions and sdc passing).
+
+Open:
+- Clock tree synthesis, routing, the ECO stage, GDS and the whole `signoff`
+  run in both modes, with IR drop, DRC and LVS. The block is one flat level,
+  so flat timing across a hierarchy does not apply.
+- Scan chain stitching (the 16 chains) and the scan shift simulation.
+- The mutant that survived the first mutant run (a constant of the claim
+  search's ordering compare, `mtt_line_lookup`) has no test that catches it
+  yet.
+- Coverage is not yet measured, and the RTL is not frozen.
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6d), which is
+the sign-off; only SIGNOFF PASS is signed off. It also uses OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout, Python 3 with pytest, and rumur (Debian's package,
+for `make model`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: the reference model's tests, `signoff run --only lock,design,bench,mutants`, the own checks on bad inputs, the flow through placement, the early sign-off run and the floorplan and Vt checks |
+| `make bench` | lock, design and testbench through `signoff` |
+| `make model` | the Murphi models |
+| `make place` | synthesis, floorplan, grid, scan swap and placement |
+| `make signoff` | the flow to GDS and the whole sign-off run (open) |
+
+`build/` holds every generated file; `make` rebuilds each result from the
+committed files.
+
+## Documents
+
+- `doc/specification.rst`: the block as a datasheet.
+- `doc/interface.rst`: ports, registers, formats, transfer rules and
+  collision outcomes.
+- `doc/design_review.rst`: the review table.
+- `doc/ordering_model.rst`: the ordering protocol models.
+- `doc/verification.rst`: the testbench's runs and checks.
