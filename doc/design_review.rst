@@ -111,21 +111,21 @@ The findings on the plan are listed below.
      - Both offsets are computed side by side at 65 bits in cycle 2, the
        compare moves to cycle 3, and the budget gains the skew and clock
        derate line.
-     - Flow run through global placement, slow corner
+     - Placement run "Placement on the rectangle with notch keep-outs": cycle 3 at +163 ps at SS
    * - R11
      - The SRAM view is typical only. A read at SS is nearer 300 ps than
        the 240 ps that sign-off sees.
      - Minor
      - Paths after a read are designed to 300 ps, and figures that rest on
        the view are marked as estimates.
-     - Flow run, SRAM-to-flop slack above 60 ps
+     - Same placement run: worst SRAM-to-flop path +140.5 ps (estimate, typical view)
    * - R12
      - During a core reset the slot gates are closed, so slot valid bits
        keep old values and release stale runs afterwards.
      - Minor
      - Every clock gate's enable includes its domain's reset.
-     - ``test=reset_core`` from a random state, four-state reset
-       simulation
+     - ``test=reset_core`` and ``test=reset_both`` from a random start.
+       The four-state reset simulation is not written yet
    * - R13
      - Slot B waits behind an older slot to issue its read of Y, and C then
        needs Y. The outcome table had no row for this claim.
@@ -178,7 +178,8 @@ outcomes.
      - Serious
      - A lookup that stalls in cycle 5 reads the tag again and is decided
        only on a read made while it waits.
-     - ``test=full_wait``
+     - ``test=collide`` (full-table wait), Murphi pipeline model variant
+       without the fresh read fails
    * - S3
      - ``rst_core_n`` falls just before an edge and forces
        ``hrd_req_valid`` low at once, while the fabric, with 470 ps outside,
@@ -204,7 +205,7 @@ outcomes.
      - The core clears its copy of ``enable`` as soon as it sees the fabric
        in reset, until new configuration arrives. A table base is applied
        only with no request in flight.
-     - ``test=reset_fabric``, ``test=ahb``
+     - ``test=reset_fabric``, ``test=registers``
 
 4. Figures recomputed
 =====================

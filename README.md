@@ -12,8 +12,10 @@ M1 to M7, with seven SRAMs (six `fakeram_256x128`, one `fakeram_256x64`).
 
 ![Placement of the L outline, 20 slots](runs/placement.png)
 
-The block is **not signed off**. It has been placed, not routed: the clock
-trees, routing, GDS and the full `signoff` run are open (see below).
+The block is **not signed off**. The committed flow places it; a trial of
+the tree and routing ran on an earlier netlist (`runs/route_trial.rst`), and
+the clock trees, routing, GDS and the full `signoff` run of the current
+design are open (see below).
 
 ## Targets and measured results
 
@@ -22,20 +24,20 @@ Figures come from the runs named in the last column; the run records are in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, placed (ideal clocks, OCV, uncertainty) | WNS no worse than -59 ps | +143.9 ps, TNS 0 | placement_slots20, 2f3d524 |
-| clk_fabric setup at SS, placed | met | +966.4 ps | placement_slots20, 2f3d524 |
+| clk_core setup at SS, placed (ideal clocks, OCV, uncertainty) | WNS no worse than -59 ps | +140.5 ps, TNS 0 | placement_rectangle, RTL 2f3d524, flow 0162407 |
+| clk_fabric setup at SS, placed | met | +967.5 ps | placement_rectangle, RTL 2f3d524, flow 0162407 |
 | Hit request rate | at least 0.999 a cycle | 1.0 | bench test=workload, 2f3d524 |
 | Hit run rate | at least 0.999 a cycle | 1.0 | bench test=workload, 2f3d524 |
 | Hit latency | at most 12 cycles | 10 | bench test=workload, 2f3d524 |
 | Line-crossing hit requests | reported | 0.338 a cycle | bench test=workload, 2f3d524 |
 | Placed cells | about 50,000 | 43,049 instances (38,209 logic) at `NUM_SLOTS` 20 | placement_slots20, 2f3d524 |
-| Starting utilization over the L | 48% | 48.0% floorplan, 48.1% placed | placement_slots20, 2f3d524 |
-| Outline | L in 1.6 : 1, notch 0.45 W by 0.4 H | 246.4 by 154 um, notch 110.88 by 61.6 um, L 31,115 um2 | placement_slots20, 2f3d524 |
-| SLVT share | at most 35% of cells | 18.9% synthesized, 15.1% placed | placement_slots20, 2f3d524 |
-| Layers | nothing above M7 | technology and settings hold M1 to M7 (no GDS yet) | placement_slots20, 2f3d524 |
+| Starting utilization over the L | 48% | 48.0% floorplan, 48.1% placed | placement_rectangle, RTL 2f3d524, flow 0162407 |
+| Outline | L in 1.6 : 1, notch 0.45 W by 0.4 H | 246.4 by 154 um rectangle, notch 110.88 by 61.6 um kept out on M1 to M7, L 31,115 um2 | placement_rectangle, RTL 2f3d524, flow 0162407 |
+| SLVT share | at most 35% of cells | 18.9% synthesized, 15.1% placed | placement_rectangle, RTL 2f3d524, flow 0162407 |
+| Layers | nothing above M7 | technology and settings hold M1 to M7 (no GDS yet) | check_floorplan in CI, 0162407 |
 | Static IR drop | at most 3% a rail | not measured | open |
 | Ordering protocol | model-checked | both Murphi models pass, six faulty variants fail | `make model`, a924895 |
-| Mutants | signoff bars | passed, one survivor (see open items) | signoff --only mutants, f6e2524 |
+| Mutants | signoff bars | passed, one survivor (see open items) | signoff --only mutants, f6e2524 and 0162407 |
 
 The SRAM paths rest on the kit's typical-only view and are estimates.
 
@@ -56,13 +58,20 @@ Closed at this point:
 
 Open:
 - Clock tree synthesis, routing, the ECO stage, GDS and the whole `signoff`
-  run in both modes, with IR drop, DRC and LVS. The block is one flat level,
+  run in both modes, with IR drop, DRC and LVS. A routing trial on the
+  16-slot netlist ended detailed routing with no violation, but left 4,916
+  hold misses after the tree (worst -79.7 ps at an SRAM input), because the
+  SRAMs hang on one macro tree. The block is one flat level,
   so flat timing across a hierarchy does not apply.
 - Scan chain stitching (the 16 chains) and the scan shift simulation.
 - The mutant that survived the first mutant run (a constant of the claim
   search's ordering compare, `mtt_line_lookup`) has no test that catches it
   yet.
 - Coverage is not yet measured, and the RTL is not frozen.
+- The flow's restart rule compares file dates, not contents, so a fresh
+  checkout rebuilds every stage.
+- A continuous integration run on a clean clone of 0162407 passed in 17
+  minutes.
 
 ## Tools
 
