@@ -56,19 +56,20 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=collide",
-      "+test=faults",
-      "+test=invalidate",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
-      "+test=stalls",
+      "+test=collide +seed=2",
+      "+test=faults +seed=3",
+      "+test=invalidate +seed=4",
+      "+test=registers +seed=5",
+      "+test=reset_core +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_fabric +seed=7",
+      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=stalls +seed=9",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

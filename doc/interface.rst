@@ -428,7 +428,11 @@ Two requests with one ``req_tag``           Allowed; tags are only echoed
 
 On hits, one request is accepted and one run emitted per cycle for requests
 whose pages lie in one line and give one run. A request whose pages span
-*n* lines takes *n* cycles of intake. A segment that breaks into *r* runs
-takes *r* cycles of the splitter. The first run of an uncontended hit
+*n* lines takes *n* cycles of intake. The splitter spends one cycle on each
+segment, and one more for each further run that the segment closes. A run
+that is carried open into the next line and breaks at its first entry closes
+in that line's cycles, so a two-line request whose pages are contiguous
+within each line but not across the boundary takes three cycles, and one
+whose pages are contiguous across it takes two. The first run of an uncontended hit
 request is taken at edge 10 after the edge that accepted it, with
 ``run_ready`` high; the bound is 12.

@@ -314,6 +314,14 @@ Reset taken one edge after the pin falls        ``hrd_rsp_ready`` high while
                                                 the core is in reset
 Sweep counted as 400 cycles                     ``req_ready`` high inside the
                                                 sweep
+Line reads counted twice                        ``CNT_LINE_MISS`` differs
+                                                from the ports' count
+Run stability compare inverted                  Run payload changed while
+                                                waiting
+Any line of the same set counted as in flight   Line read again while its
+                                                fetch is in flight
+Fault-run offset one byte late                  Run differs from the
+                                                reference model
 ==============================================  ============================
 
 7. Not covered

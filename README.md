@@ -29,7 +29,7 @@ Figures come from the runs named in the last column; the run records are in
 | Hit request rate | at least 0.999 a cycle | 1.0 | bench test=workload, 2f3d524 |
 | Hit run rate | at least 0.999 a cycle | 1.0 | bench test=workload, 2f3d524 |
 | Hit latency | at most 12 cycles | 10 | bench test=workload, 2f3d524 |
-| Line-crossing hit requests | reported | 0.338 a cycle | bench test=workload, 2f3d524 |
+| Line-crossing hit requests | reported | 0.338 a cycle (two runs each; three splitter cycles, interface section 8) | bench test=workload, 2f3d524 |
 | Placed cells | about 50,000 | 43,049 instances (38,209 logic) at `NUM_SLOTS` 20 | placement_slots20, 2f3d524 |
 | Starting utilization over the L | 48% | 48.0% floorplan, 48.1% placed | placement_rectangle, RTL 2f3d524, flow 0162407 |
 | Outline | L in 1.6 : 1, notch 0.45 W by 0.4 H | 246.4 by 154 um rectangle, notch 110.88 by 61.6 um kept out on M1 to M7, L 31,115 um2 | placement_rectangle, RTL 2f3d524, flow 0162407 |
@@ -37,7 +37,7 @@ Figures come from the runs named in the last column; the run records are in
 | Layers | nothing above M7 | technology and settings hold M1 to M7 (no GDS yet) | check_floorplan in CI, 0162407 |
 | Static IR drop | at most 3% a rail | not measured | open |
 | Ordering protocol | model-checked | both Murphi models pass, six faulty variants fail | `make model`, a924895 |
-| Mutants | signoff bars | passed, one survivor (see open items) | signoff --only mutants, f6e2524 and 0162407 |
+| Mutants | signoff bars | passed; one survivor at f6e2524, none in the current draw (see open items) | signoff --only mutants |
 
 The SRAM paths rest on the kit's typical-only view and are estimates.
 
@@ -46,7 +46,7 @@ The SRAM paths rest on the kit's typical-only view and are estimates.
 Closed at this point:
 - The RTL of every unit at full size, with all seven SRAMs, clock gates on
   every register bank and slot, and scan ports declared.
-- The self-checking testbench (11 runs, about 70 s), passing under
+- The self-checking testbench (12 runs, about 65 s with its build), passing under
   `signoff run --only lock,design,bench`, and mutants under `--only mutants`.
 - The Murphi message and pipeline models (`make model`, outside CI), and the
   Python reference model with its own tests.
@@ -64,9 +64,10 @@ Open:
   SRAMs hang on one macro tree. The block is one flat level,
   so flat timing across a hierarchy does not apply.
 - Scan chain stitching (the 16 chains) and the scan shift simulation.
-- The mutant that survived the first mutant run (a constant of the claim
-  search's ordering compare, `mtt_line_lookup`) has no test that catches it
-  yet.
+- The mutant that survived the draw at f6e2524 (bit 0 of the slot-index
+  constant in the claim search's below-tail compare, `mtt_line_lookup`) has
+  no test aimed at it yet. The draw at the current commit has no survivor
+  (50 of 50 caught), but that mutant is not in it.
 - Coverage is not yet measured, and the RTL is not frozen.
 - The flow's restart rule compares file dates, not contents, so a fresh
   checkout rebuilds every stage.
