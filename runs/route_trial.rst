@@ -78,12 +78,42 @@ M7 over the notch, standing off its edges by the layer's spacing. The power
 grid generator leaves the obstructed area empty, and the run pins stay on the
 notch's edges.
 
-5 Open
+5 Rectangle through GDS
+=======================
+
+The placed design of commit 2f3d524 on the rectangle (see
+``placement_rectangle.rst``) then ran through ``make -C flow finish``. The
+table below gives the stages after placement. These stages are not tuned yet,
+so the figures show what the floorplan leaves for them.
+
+================================= ==========================
+Figure                             Rectangle, 2f3d524
+================================= ==========================
+hold buffers after the tree        7,086
+global route overflow              0 (M6 at most, 33.7%)
+hold buffers after global route    1,504
+detailed route violations          0
+wire length (um)                   483,897
+vias                               525,161
+detailed route time (8 threads)    30.3 min
+final report, worst setup (ps)     +30.9
+final report, worst hold (ps)      -39.8
+================================= ==========================
+
+The final report, the DEF, the GDS merge and the SPEF all completed. The GDS
+holds no shape on V7, M8, V8, M9 or V9 (GDS layers 75 to 95); its highest
+metal is M7 (70). The worst hold path runs from
+``u_host_read/return_data[305]_reg`` into ``line_bank2/macro`` (an SRAM
+input, which needs about 50 ps of hold).
+
+6 Open
 ======
 
-The tree left 4,916 hold violations in the second attempt, the worst of them
--79.7 ps at ``u_line_lookup/line_tag/macro/wd_in[22]``, against a worst of
-about -27 ps in the first. The SRAMs share one macro tree, whose arrival moves
-with the placement; taking their clock pins onto the register tree is the
-next change for the tree stage. The GDS stream and the sign-off routing and
-deck checks have not been run on the polygon yet.
+The tree builder put 58 sinks of clk_core, the SRAMs among them, on a macro
+tree apart from the 928 registers that the clock reaches ungated, and built
+each gated branch on its own, so the branches arrive apart. It left
+5,255 hold violations (worst -70.5 ps at ``u_intake/ev_request_reg/SI``) and
+took 7,086 hold buffers, against 1,645 in the first attempt at 16 slots.
+Taking the SRAM clock pins onto the register tree, and balancing the gated
+branches, are the next changes for the tree stage. The sign-off routing, grid,
+IR and deck checks have not been run on any of these databases.

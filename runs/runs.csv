@@ -6,3 +6,4 @@ second_placement,870b0b6,3_place,121.8,0.0,968.1,-14.5,,,,placement_first.rst
 route_trial_2,870b0b6,5_route,,,,,0,0,,route_trial.rst
 placement_slots20,2f3d524,3_place,143.9,0.0,966.4,-14.6,,,,placement_slots20.rst
 placement_rectangle,2f3d524,3_place,140.5,0.0,967.5,-14.3,,,15105,placement_rectangle.rst
+route_trial_3,2f3d524,6_final (rectangle),30.9,0.0,,-39.8,0,0,,route_trial.rst

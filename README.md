@@ -61,7 +61,11 @@ Open:
   run in both modes, with IR drop, DRC and LVS. A routing trial on the
   16-slot netlist ended detailed routing with no violation, but left 4,916
   hold misses after the tree (worst -79.7 ps at an SRAM input), because the
-  SRAMs hang on one macro tree. The block is one flat level,
+  SRAMs hang on one macro tree. A second trial took the 20-slot design on
+  the rectangle outline to GDS with the untuned tree: no detailed-route
+  violation, worst setup +30.9 ps and worst hold -39.8 ps in the flow's own
+  final report, no shape above M7 (run route_trial, RTL 2f3d524). None of
+  it has been judged by `signoff`. The block is one flat level,
   so flat timing across a hierarchy does not apply.
 - Scan chain stitching (the 16 chains) and the scan shift simulation.
 - The mutant that survived the draw at f6e2524 (bit 0 of the slot-index
