@@ -9,7 +9,10 @@ The top-level testbench ``warmouth_mtt_tb`` drives every port of
 ``warmouth_mtt`` from models of its neighbours and checks the block against
 the Warmouth-MTT Interface Specification. It was written from that
 specification and from the Warmouth-MTT Architecture Plan, sections 1, 2, 5
-and 6, without reference to the units of the RTL. It instantiates the design
+and 6, without reference to the units of the RTL. The one exception is the
+choice of start slots in the claim-search sweep (section 4.1), which was made
+with the lookup and slot-table RTL in view. Its expected results come from
+the Warmouth-MTT Specification alone. The bench instantiates the design
 once as ``dut`` and reads nothing inside it. It uses no DPI, overrides no
 parameter and writes no file.
 
@@ -148,8 +151,13 @@ The sequences check the following as well:
 * When the block is quiet, ``CNT_REQUESTS``, ``CNT_RUNS``, ``CNT_FAULTS``,
   ``CNT_DESC_MISS`` and ``CNT_LINE_MISS`` equal the counts seen at the
   ports, and ``FAULT_STATUS`` and ``FAULT_INFO`` equal their values derived
-  from the fault runs taken. ``CNT_JOINS`` is checked in one directed case.
+  from the fault runs taken. ``CNT_JOINS`` is checked in the directed cases
+  of the registers and collide runs.
 * Directed cases count the host reads of chosen lines and descriptors.
+* With ``test_mode`` high the reset synchronizers are bypassed (Warmouth-MTT
+  Specification, section 6.1), so ``req_ready``, ``run_valid``,
+  ``hrd_req_valid`` and ``hrd_rsp_ready`` must be low before the next
+  ``clk_core`` edge after ``rst_core_n`` falls.
 * A core-side register answers ERROR while the core is in reset, and an
   access within 40 ns of the core reset's end may answer either way. A
   transfer caught by a fabric reset ends OKAY with read data 0.
@@ -188,7 +196,8 @@ and memory of the design at random values.
        of 21 cycle offsets, with one read of the line. A request joining a
        fetch that waits behind a conflict. A lookup that waits for a slot
        while the table is full and a fill replaces its set's line, for 10
-       to 21 requests ahead of it.
+       to 21 requests ahead of it. The claim search from each of the 20
+       start slots of the slot table (section 4.1).
      - R1, R2, R13
    * - ``+test=faults +seed=3``
      - Every fault code. The order of the checks, unusable descriptors
@@ -220,8 +229,9 @@ and memory of the design at random values.
      - Core resets in traffic at lengths from 20 ns up, at ten phases of a
        core cycle, with reads owed and returned from 8 cycles before release
        to 400 cycles after it, a core-side read and a request in the first
-       cycle after release, and at 16 steps of 1.25 ns through the
-       configuration, command and core-side register crossings.
+       cycle after release, four core resets with ``test_mode`` high, and
+       at 16 steps of 1.25 ns through the configuration, command and
+       core-side register crossings.
      - R3, R4, R12
    * - ``+test=reset_fabric +seed=7``
      - Fabric resets alone in traffic with ``req_valid`` held high, with the
@@ -251,6 +261,34 @@ and memory of the design at random values.
    * - ``+test=random +seed=3``, random start
      - As above from a random start.
      - As above
+
+4.1 Claim-search sweep
+----------------------
+
+The slot table allocates its 20 slots in turn, and the claim of a set is the
+newest open slot on that set (Warmouth-MTT Specification, sections 5.1 and
+5.2). The collide run checks the claim from every start slot with three
+requests on one set. R1 misses line X and R2 misses line Y, so R2's fetch
+waits behind R1 while the fabric holds the read of X. R3 on Y is accepted at
+least eight cycles after R2 and must join R2's fetch with no read of its own.
+Every request of the sweep touches one line and takes one slot, so misses on
+other sets ahead of R1 move it to each of the 20 slots in turn.
+
+Each start slot is run in the two cases below. Reads are counted at the
+host-read request port.
+
+===============  ===========================================  ====================
+Case             Requests between R1 and R2                   Passes when
+===============  ===========================================  ====================
+Two slots open   None                                         X and Y read once
+                                                              each, ``CNT_JOINS``
+                                                              reads 1
+Table full       18 hits on other sets, so that R3 waits for  X and Y read once
+                 a slot while R1's slot is the oldest         each
+===============  ===========================================  ====================
+
+In the full case R3 may join R2's fetch or find Y present, depending on when
+Y returns, so ``CNT_JOINS`` is not checked there.
 
 5. Figures
 ==========
@@ -282,14 +320,18 @@ requests a cycle.
 6. Results
 ==========
 
+6.1 Bench runs
+--------------
+
 All twelve runs of section 4 pass on the RTL as of the 20-slot slot table
 (``NUM_SLOTS`` 20), built with Verilator 5.046 and the kit's SRAM models with
-their write corrected to replace the word. Together they take 4.2 s and
-about 420,000 ``clk_core`` cycles. An earlier RTL failed the invalidate run,
-because invalidating one key dropped a cached descriptor of another key that
-shares its entry, which the Interface Specification, section 5.2, does not
-allow. The descriptor cache now compares the full key before it drops an
-entry.
+their write corrected to replace the word (sign-off run ``cov_bench``).
+Together they took 4.2 s of simulation in that run and 473,490 ``clk_core``
+cycles, of which the collide run took 10,236. An earlier RTL failed the
+invalidate run, because invalidating one key dropped a cached descriptor of
+another key that shares its entry, which the Interface Specification, section
+5.2, does not allow. The descriptor cache now compares the full key before it
+drops an entry.
 
 Each check was seen to fail once, on a copy of the bench with one fault
 planted in its own models. The planted faults are listed below with the
@@ -324,12 +366,86 @@ Fault-run offset one byte late                  Run differs from the
                                                 reference model
 ==============================================  ============================
 
+The checks of the claim-search sweep and of the test-mode reset were seen to
+fail on copies of the RTL with one change each, built outside the repository
+with the Verilator options of the sign-off bench. The first two changes are
+the two readings of a mutant that survived a mutant draw on the 16-slot RTL,
+with bit 0 of the slot constant inverted in the below-tail compare of
+``mtt_line_lookup``. The changes are listed below with the first failure that
+each gave.
+
+============================================  ==============================
+Change                                        Failure reported
+============================================  ==============================
+Below-tail compare takes slot 2 as slot 3     collide: line Y read twice,
+                                              R1 at slot 0 of the sweep,
+                                              two slots open
+Below-tail compare takes slot 3 as slot 2     collide: line Y read twice,
+                                              R1 at slot 2 of the sweep,
+                                              table full
+Join event never raised                       collide: ``CNT_JOINS`` reads
+                                              0, expected 1
+Reset synchronizer ignores ``test_mode``      reset_core: ``hrd_rsp_ready``
+                                              high before the first edge of
+                                              a reset in test mode
+============================================  ==============================
+
+6.2 Coverage
+------------
+
+The sign-off coverage check runs the twelve runs together and requires 90%
+of the RTL's lines and 90% of its branches. It runs in CI with no exclusion.
+Its figures are listed below by sign-off run. Run ``cov0`` measured the bench
+before the claim-search sweep and the test-mode reset were added.
+
+==========  =========================  =========================
+Run         Lines                      Branches
+==========  =========================  =========================
+``cov0``    754 of 758 (99.47%)        304 of 308 (98.70%)
+``cov_3``   754 of 758 (99.47%)        305 of 308 (99.03%)
+==========  =========================  =========================
+
+The test-mode reset of the reset_core run reaches the ``test_mode`` arm of
+``mtt_reset_sync``, which ``cov0`` missed. The points that no run reaches are
+listed below. No input reaches them, and they are left uncovered rather than
+excluded, since the bar is met without exclusions.
+
+==================  =============================  ==============================
+Module              Line text                      Why no input reaches it
+==================  =============================  ==============================
+``mtt_desc_cache``  ``default: begin``             Default arms of the
+                                                   ``miss_state`` (5 of 8 codes)
+                                                   and ``control_state`` (11 of
+                                                   16 codes) cases. Both
+                                                   registers are reset to a
+                                                   named state and loaded only
+                                                   from next-state logic that
+                                                   gives named states.
+``mtt_desc_cache``  ``if (tag_sweep_busy) begin``  Else arm in the state
+                                                   ``CONTROL_LINES_WAIT_BUSY``.
+                                                   The tag sweep starts at the
+                                                   edge that enters the state,
+                                                   so ``tag_sweep_busy`` is
+                                                   high in every cycle of it.
+==================  =============================  ==============================
+
+6.3 Mutants
+-----------
+
+The sign-off mutant check (run ``cov_mut``) caught 30 of 30 mutants drawn
+over all modules, against a bar of 85%, and 20 of 20 in control logic,
+against 70%. No mutant was proved equivalent or set aside. The default draw
+on the 20-slot RTL holds no mutant of the below-tail compare, which is why
+that compare was checked with the RTL copies of section 6.1.
+
 7. Not covered
 ==============
 
 The following is not checked by the bench:
 
-* Scan shift. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+* Scan shift. ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode``
+  is raised only around four core resets of the reset_core run. The bypass
+  of the fabric's reset synchronizer is not checked at the ports.
 * Counter wrap at 2\ :sup:`32`, which no run reaches.
 * Physical pages near 2\ :sup:`64`, where the next page would wrap,
   because test pages are drawn below 2\ :sup:`63`.
@@ -338,8 +454,13 @@ The following is not checked by the bench:
 * A request on a key after its descriptor read failed, without an
   invalidation in between, since the specification does not state whether a
   failed descriptor is cached.
-* ``CNT_JOINS`` outside its one directed case, and the line-crossing rate,
-  which is reported without a bound.
+* ``CNT_JOINS`` outside the directed cases of the registers and collide
+  runs, and the line-crossing rate, which is reported without a bound.
+* A slot count other than 20. The claim-search sweep counts one slot for
+  each request, modulo 20, so with fewer slots it would not visit every
+  start slot.
+* Conditions within an expression and state-machine transitions, which the
+  coverage check does not measure.
 * The outcome of a command caught by a core reset. The bench checks only
   that ``CMD_STATUS.busy`` clears and that the block translates again.
 * The exact edge at which a reset is taken. The bench allows two edges for a
