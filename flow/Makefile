@@ -27,9 +27,9 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: platform design-files synth floorplan place cts route finish restart check early \
-	check-floorplan vt-share unit-cells report-place image test-check-floorplan \
-	test-vt-share clean
+.PHONY: platform design-files synth floorplan place cts route finish eco restart check early \
+	check-floorplan check-final vt-share vt-share-final unit-cells report-place image test-check-floorplan \
+	test-chain-trace test-vt-share clean
 
 # -----------------------------------------------------------------------------
 # Seven-layer platform
@@ -44,35 +44,15 @@ $(PLATFORM)/config.mk: platform/derive_platform.py
 # Restart from the stage whose inputs changed
 # -----------------------------------------------------------------------------
 
-# ORFS tracks its own inputs, the SDC and the hooks that it names as
-# prerequisites. These are the rest: a stage's result is removed when one of
-# its inputs is newer, and ORFS then rebuilds it and every stage after it.
-SYNTH_INPUTS     := settings/synth.mk synth/synth.tcl synth/clock_gate_map.v
-FLOORPLAN_INPUTS := settings/floorplan.mk hooks/notch.tcl hooks/pins.tcl hooks/scan_swap.tcl \
-                    pin_order/run_pins.txt
-MACRO_INPUTS     := hooks/macro_checks.tcl
-PDN_INPUTS       := hooks/pdn_post.tcl hooks/supply_checks.tcl
-PLACE_INPUTS     := settings/place.mk
-DETAIL_INPUTS    := hooks/place_post.tcl hooks/constraint_checks.tcl hooks/macro_checks.tcl \
-                    hooks/supply_checks.tcl
-CTS_INPUTS       := settings/cts.mk hooks/cts_post.tcl
-
-define restart_if_newer
-	@if [ -e $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]; then \
-		echo "restart: $$(find $(2) -newer $(1) | tr '\n' ' ')changed, $(notdir $(1)) is rebuilt"; \
-		rm -f $(1); \
-	fi
-endef
+# ORFS compares dates, so a fresh checkout would redo every stage. restart.py
+# compares the contents of each stage's inputs with those recorded at its
+# last run, removes the results from the first changed stage on, and dates
+# the kept ones after the sources.
+RESTART = $(PYTHON_EXE) scripts/restart.py --project $(PROJECT_DIR) --results $(RESULTS)
 
 restart:
-	$(call restart_if_newer,$(RESULTS)/1_2_yosys.v,$(SYNTH_INPUTS))
-	$(call restart_if_newer,$(RESULTS)/1_synth.odb,hooks/synth_post.tcl)
-	$(call restart_if_newer,$(RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
-	$(call restart_if_newer,$(RESULTS)/2_2_floorplan_macro.odb,$(MACRO_INPUTS))
-	$(call restart_if_newer,$(RESULTS)/2_4_floorplan_pdn.odb,$(PDN_INPUTS))
-	$(call restart_if_newer,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS))
-	$(call restart_if_newer,$(RESULTS)/3_5_place_dp.odb,$(DETAIL_INPUTS))
-	$(call restart_if_newer,$(RESULTS)/4_1_cts.odb,$(CTS_INPUTS))
+	@mkdir -p $(RESULTS)
+	$(RESTART) check
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -85,21 +65,46 @@ design-files:
 
 synth: platform design-files restart
 	$(ORFS) synth
+	$(RESTART) record
 
 floorplan: platform design-files restart
 	$(ORFS) floorplan
+	$(RESTART) record
 
 place: platform design-files restart
 	$(ORFS) place
+	$(RESTART) record
 
 cts: platform design-files restart
 	$(ORFS) cts
+	$(RESTART) record
 
 route: platform design-files restart
 	$(ORFS) route
+	$(RESTART) record
 
 finish: platform design-files restart
 	$(ORFS) finish
+	$(RESTART) record
+
+# -----------------------------------------------------------------------------
+# ECO on the routed database
+# -----------------------------------------------------------------------------
+
+# The base variant's filled database is copied into the eco variant, repaired
+# and rerouted there by scripts/eco.tcl, and ORFS's final report and GDS steps
+# then run on it unchanged.
+ECO_RESULTS := $(BUILD)/results/asap7/warmouth_mtt/eco
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
+
+eco: finish
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/5_route.sdc  $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 # -----------------------------------------------------------------------------
 # Checks and reports on the placed design
@@ -115,6 +120,14 @@ check-floorplan:
 	CHECK_PLACED_DB=$(PLACED) CHECK_START_DB=$(START) \
 		$(RUN)=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+# The same checks on the final database, which holds the tree, repair and
+# ECO cells as well
+FINAL := $(BUILD)/results/asap7/warmouth_mtt/eco/6_final.odb
+
+check-final:
+	CHECK_PLACED_DB=$(FINAL) CHECK_START_DB=$(START) CHECK_STAGE=final \
+		$(RUN)=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final
+
 $(RESULTS)/3_place.v $(RESULTS)/3_place.def &: $(PLACED)
 	PLACED_DB=$(PLACED) PLACED_NETLIST=$(RESULTS)/3_place.v PLACED_DEF=$(RESULTS)/3_place.def \
 		$(OPENROAD) scripts/placed_views.tcl
@@ -122,6 +135,9 @@ $(RESULTS)/3_place.v $(RESULTS)/3_place.def &: $(PLACED)
 vt-share: $(RESULTS)/3_place.v
 	$(PYTHON_EXE) scripts/vt_share.py $(RESULTS)/1_2_yosys.v
 	$(PYTHON_EXE) scripts/vt_share.py $(RESULTS)/3_place.v
+
+vt-share-final:
+	$(PYTHON_EXE) scripts/vt_share.py $(dir $(FINAL))6_final.v
 
 early:
 	scripts/early_signoff.sh $(patsubst $(PROJECT_DIR)/%,%,$(PLACED))
@@ -153,6 +169,19 @@ test-check-floorplan: platform
 	fi
 	@grep -q "check_floorplan: FAILED" $(LOGS)/check_floorplan_bad.log
 	@echo "test-check-floorplan: the bad floorplan was rejected"
+
+BROKEN_CHAIN := $(BUILD)/tests/broken_chain.odb
+
+test-chain-trace: platform
+	mkdir -p $(BUILD)/tests
+	CHECK_PLACED_DB=$(PLACED) ODB_OUT=$(BROKEN_CHAIN) \
+		$(RUN)=$(PROJECT_DIR)/tests/cases/check_floorplan/break_chain.tcl RUN_LOG_NAME_STEM=broken_chain
+	@if CHECK_PLACED_DB=$(BROKEN_CHAIN) CHECK_START_DB=$(START) \
+		$(RUN)=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_chain; then \
+		echo "test-chain-trace: the broken chain passed"; exit 1; \
+	fi
+	@grep -q "FAIL chain 5 starts at port scan_in\[0\]" $(LOGS)/check_floorplan_chain.log
+	@echo "test-chain-trace: the broken chain was rejected"
 
 test-vt-share:
 	@if $(PYTHON_EXE) scripts/vt_share.py $(PROJECT_DIR)/tests/cases/vt_share/slvt_heavy.v --top slvt_heavy; then \

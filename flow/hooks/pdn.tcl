@@ -36,7 +36,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072  -pitch 5.4  -of
 # has one strap of each.
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {20.0 - $m7_width}] \
-  -pitch 40.0 -offset [expr {20.0 - $core_x0 - $m7_width / 2}] -starts_with POWER
+  -pitch 40.0 -offset [expr {20.0 - $core_x0}] -starts_with POWER
 
 # M6 straps every 10.8 um over the whole core, and a second set between them
 # over the upper band only. The lower leg keeps half the M6 straps, which

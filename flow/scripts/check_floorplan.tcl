@@ -11,6 +11,7 @@ set start_tolerance    0.02
 # Taps, repair and the clock tree add utilization after this point. Past this
 # ceiling the placed L leaves them too little room.
 set placed_ceiling     0.58
+set final_ceiling      0.70
 set top_layer          M7
 set scan_ports         16
 
@@ -122,12 +123,12 @@ set l_area [expr {$width * $height - ($notch_x1 - $notch_x0) * ($notch_y1 - $not
 # Utilization over the L
 # -----------------------------------------------------------------------------
 
-# Cells and macros, without taps and endcaps
+# Cells and macros, without taps and filler
 proc fill_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]]} continue
+    if {[string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area
@@ -135,12 +136,16 @@ proc fill_area {block} {
 
 set start_share  [expr {[fill_area $start] / $l_area}]
 set placed_share [expr {[fill_area $block] / $l_area}]
-set summary [format "utilization over the L (%.0f um2): %.1f%% at the floorplan, %.1f%% placed" \
-  $l_area [expr {100 * $start_share}] [expr {100 * $placed_share}]]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage eq "final"} {
+  set placed_ceiling $final_ceiling
+}
+set summary [format "utilization over the L (%.0f um2): %.1f%% at the floorplan, %.1f%% %s" \
+  $l_area [expr {100 * $start_share}] [expr {100 * $placed_share}] $stage]
 if {abs($start_share - $start_utilization) > $start_tolerance} {
   fail "$summary; the floorplan must be within [expr {100 * $start_tolerance}] points of [expr {100 * $start_utilization}]%"
 } elseif {$placed_share > $placed_ceiling} {
-  fail "$summary; placed is above [expr {100 * $placed_ceiling}]%"
+  fail "$summary; $stage is above [expr {100 * $placed_ceiling}]%"
 } else {
   pass $summary
 }
@@ -391,23 +396,165 @@ foreach name [lrange $plain 0 9] {
   fail "functional flop $name is not a scan flop"
 }
 
-set stitched 0
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Each chain is traced backwards from its scan_out port, SI to the driving QN,
+# through any buffer or delay cell that repair put on the way, to its scan_in
+# port. Chains 0 to 14 are clk_core's and chain 15 is clk_fabric's.
+
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list cell $iterm]
+    }
+  }
+  return [list none ""]
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+      return $driver
+    }
+    if {$kind eq "none"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set inputs [single_input $inst]
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return ""
+}
+
+proc chain_from {block index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return [list error "scan_out\[$index\] is not connected"]
+  }
+  set net [$bterm getNet]
+  set cells {}
+  for {set steps 0} {$steps < 20000} {incr steps} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+      if {$driver ne "scan_in\[$index\]"} {
+        return [list error "chain $index starts at port $driver"]
+      }
+      return [list ok [lreverse $cells]]
+    }
+    if {$kind eq "none"} {
+      return [list error "chain $index breaks at net [$net getName]"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$driver getMTerm] getName] ne "QN"} {
+        return [list error "chain $index passes [$inst getName] through [[$driver getMTerm] getName]"]
+      }
+      lappend cells $inst
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set inputs [single_input $inst]
+      if {[llength $inputs] != 1} {
+        return [list error "chain $index passes through [$inst getName] ($master)"]
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$net eq "NULL"} {
+      return [list error "chain $index has an unconnected input at [$inst getName]"]
+    }
+  }
+  return [list error "chain $index does not reach a port"]
+}
+
 set ports 0
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} continue
-  incr ports
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]]} {
-    set stitched 1
+  if {[string match scan_in* [$bterm getName]]} {
+    incr ports
   }
 }
 if {$ports != $scan_ports} {
   fail "$ports scan inputs where $scan_ports chains are planned"
 }
-if {$stitched} {
-  fail "scan chains are stitched, and this check does not trace them yet"
-} elseif {![llength $plain]} {
-  pass "chains unstitched; all $scan functional flops are scan flops (reset synchronizers aside)"
+
+set on_chain [dict create]
+set lengths {}
+set chain_faults 0
+for {set index 0} {$index < $scan_ports} {incr index} {
+  lassign [chain_from $block $index] status cells
+  if {$status ne "ok"} {
+    fail $cells
+    incr chain_faults
+    continue
+  }
+  set wanted [expr {$index == $scan_ports - 1 ? "clk_fabric" : "clk_core"}]
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[dict exists $on_chain $name]} {
+      fail "$name is on chains [dict get $on_chain $name] and $index"
+      incr chain_faults
+    }
+    dict set on_chain $name $index
+    if {[string match {u_*reset*/*} $name]} {
+      fail "reset synchronizer flop $name is on chain $index"
+      incr chain_faults
+    }
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock ne $wanted} {
+      fail "$name on chain $index is clocked from '$clock', not $wanted"
+      incr chain_faults
+    }
+  }
+  set last [[lindex $cells end] getName]
+  if {[string match {*_sync/*} $last] || [string match {*/stage1_reg} $last]} {
+    fail "chain $index ends on synchronizer stage $last"
+    incr chain_faults
+  }
+  lappend lengths [llength $cells]
+}
+
+set left_out {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[dict exists $on_chain [$inst getName]] || [string match {u_*reset*/*} [$inst getName]]} continue
+  lappend left_out [$inst getName]
+}
+foreach name [lrange $left_out 0 9] {
+  fail "scan flop $name is on no chain"
+}
+if {[llength $left_out]} {
+  incr chain_faults
+}
+
+if {!$chain_faults && ![llength $plain] && [llength $lengths] == $scan_ports} {
+  set core_lengths [lrange $lengths 0 end-1]
+  pass [format "%d chains traced from scan_out to scan_in: %d flops, clk_core chains %d to %d long, clk_fabric chain %d" \
+    $scan_ports [dict size $on_chain] [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths] \
+    [lindex $lengths end]]
 }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,140 @@
+# =============================================================================
+# clock_balance.tcl
+# Gated and free clock branches brought to one arrival
+# =============================================================================
+
+set block [ord::get_db_block]
+
+
+# The tree builder balances each gate's subtree on its own, and the branches'
+# mean arrivals at clk_core spread from 330 to 430 ps (the splitter's capture
+# branch, 680 registers deep, is the latest). Paths between early and late
+# branches then took thousands of hold buffers. A gated branch is delayed as
+# a whole by buffers in front of its gate, and a leaf of the free tree by
+# buffers in front of its leaf buffer, until its mean arrival comes within a
+# step of the domain's 90th percentile, taken once before any insertion.
+
+set balance_buffer BUFx2_ASAP7_75t_L
+set tree_buffer    BUFx12f_ASAP7_75t_L
+set balance_step   12.0
+set buffer_delay   20.0
+
+# The gate above a sink, or the leaf cell that drives it if no gate does
+proc branch_of {net} {
+  set leaf ""
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $leaf
+    }
+    set inst [$driver getInst]
+    if {$leaf eq ""} {
+      set leaf [$inst getName]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Timing names carry no escapes, unlike the database's
+proc sta_pin {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc sink_groups {block} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram_* $master]} {
+      set pin [$inst findITerm clk]
+    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+      set pin [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    dict lappend groups [branch_of [$pin getNet]] [sta_pin "[$inst getName]/[[$pin getMTerm] getName]"]
+  }
+  return $groups
+}
+
+proc group_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [sta::find_pin $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc group_clock {pins} {
+  return [get_name [lindex [get_property [sta::find_pin [lindex $pins 0]] clocks] 0]]
+}
+
+set targets [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set means [dict create]
+  set arrivals [dict create]
+  dict for {driver pins} [sink_groups $block] {
+    set clock [group_clock $pins]
+    set mean [group_arrival $pins]
+    dict set means $driver [list $clock $mean $pins]
+    foreach pin $pins {
+      dict lappend arrivals $clock $mean
+    }
+  }
+  set inserted 0
+  foreach clock [dict keys $arrivals] {
+    set sorted [lsort -real [dict get $arrivals $clock]]
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    }
+    set target [dict get $targets $clock]
+    puts [format "clock_balance: round %d %s branch means %.1f to %.1f ps, target %.1f ps" \
+      $round $clock [lindex $sorted 0] [lindex $sorted end] $target]
+    dict for {driver entry} $means {
+      lassign $entry group_clock mean sinks
+      if {$group_clock ne $clock || $mean > $target - $balance_step} continue
+      set count [expr {max(1, int(($target - $mean) / $buffer_delay))}]
+      set inst [$block findInst $driver]
+      lassign [$inst getLocation] x y
+      set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+
+      # A gate is delayed at its clock input. A free leaf may also drive
+      # further buffers, so its own sinks first get a buffer of their own.
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set input [sta_pin $driver/CLK]
+      } else {
+        set output_net [[$inst findITerm Y] getNet]
+        set loads 0
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads != [llength $sinks]} {
+          insert_buffer -buffer_cell $tree_buffer -load_pins [lmap pin $sinks {sta::find_pin $pin}] -location $location \
+            -buffer_name clkbal -net_name clkbal
+          incr count -1
+          incr inserted
+          set sink_net [get_nets -of_objects [sta::find_pin [lindex $sinks 0]]]
+          set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $sink_net -filter "direction == output"]]]
+        }
+        set input [sta_pin [$inst getName]/A]
+      }
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_buffer -buffer_cell $balance_buffer -load_pins [sta::find_pin $input] -location $location \
+          -buffer_name clkbal -net_name clkbal
+        incr inserted
+      }
+    }
+  }
+  puts "clock_balance: round $round inserted $inserted buffers"
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
