@@ -7,10 +7,13 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/warmouth_mtt.toml -j $(THREADS)
 PYTHON  ?= python3
 
-.PHONY: all model model-test bench mutants function place early floorplan-checks \
-	own-checks ci signoff clean
+.PHONY: all model model-test bench mutants coverage function place early floorplan-checks \
+	own-checks ci signoff final-checks clean
 
 all: place
+
+include checks/layout/layout.mk
+include checks/netsim/netsim.mk
 
 # -----------------------------------------------------------------------------
 # Models
@@ -32,8 +35,11 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # -----------------------------------------------------------------------------
 # Physical flow through placement
@@ -48,22 +54,43 @@ early: place
 floorplan-checks: place
 	$(MAKE) -C flow check-floorplan vt-share THREADS=$(THREADS)
 
+# Each own check on a bad input, which it must reject
 own-checks:
 	$(MAKE) -C flow test-check-floorplan test-vt-share THREADS=$(THREADS)
+	$(MAKE) test-gds-layers test-scan-shift test-reset-x
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 ci: model-test function own-checks place early floorplan-checks
+	$(MAKE) -C flow test-chain-trace THREADS=$(THREADS)
+	$(MAKE) test-power-sources ODB=$(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/2_floorplan.odb
 
 # -----------------------------------------------------------------------------
 # Full sign-off
 # -----------------------------------------------------------------------------
 
+# Every stage from synthesis to the ECO, the whole sign-off run, then the own
+# checks of the final layout. Each one runs even where an earlier one failed,
+# and the target fails if any did.
 signoff:
-	$(MAKE) -C flow route THREADS=$(THREADS)
-	signoff run signoff/warmouth_mtt.toml -j $(THREADS)
+	$(MAKE) -C flow eco THREADS=$(THREADS)
+	$(MAKE) power-sources
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/warmouth_mtt || status=1; \
+	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+FINAL_NETLIST := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.v
+FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json
+
+final-checks:
+	$(MAKE) -C flow check-final vt-share-final THREADS=$(THREADS)
+	$(MAKE) gds-layers
+	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST) CHAINS=$(FINAL_CHAINS)
+	$(MAKE) reset-x NETLIST=$(FINAL_NETLIST)
+	$(MAKE) ir-map IR_RUN=$(CURDIR)/build/signoff/warmouth_mtt
 
 clean:
 	rm -rf build/*

@@ -3,7 +3,7 @@
 # Sign-off configuration of warmouth_mtt
 # =============================================================================
 
-include = "signoff/warmouth_mtt.limits.toml"
+include = ["signoff/warmouth_mtt.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # -----------------------------------------------------------------------------
@@ -24,8 +24,17 @@ sdc  = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/flow/results/asap7/warmouth_mtt/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/warmouth_mtt/base/6_final.odb"
-gds   = "build/flow/results/asap7/warmouth_mtt/base/6_final.gds"
+odb   = "build/flow/results/asap7/warmouth_mtt/eco/6_final.odb"
+gds   = "build/flow/results/asap7/warmouth_mtt/eco/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Generated views
+# -----------------------------------------------------------------------------
+
+# Feed points on the M7 straps, one for each rail in every 40 um tile
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/layout/power_sources.toml"
 
 # -----------------------------------------------------------------------------
 # SRAMs
@@ -63,3 +72,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in before placement and the 16 chains are stitched by the flow"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_hold_enable_reg", "u_cdc.config_hold_line[*]_reg", "u_cdc.access_hold_write_reg",
+          "u_cdc.access_hold_wdata[*]_reg", "u_cdc.access_hold_index[*]_reg", "u_cdc.command_hold_key[*]_reg",
+          "u_ahb_regs.command_op[*]_reg", "u_counters.counter_rdata[*]_reg"]
+reason = "words held stable in the sending domain; the receiving registers load only on the take pulse that follows the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.access_ack_reg", "u_cdc.access_request_reg", "u_cdc.cfg_enable_reg", "u_cdc.command_ack_reg",
+          "u_cdc.command_request_reg", "u_cdc.config_request_reg", "u_cdc.config_taken_reg"]
+reason = "four-phase request and acknowledge levels of the register, command and configuration handshakes, and the enable level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_fabric_n"]
+reason = "reset pins, asserted asynchronously only when both are low and otherwise sampled through the two-stage reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset_sync.stage2_n_reg", "u_fabric_reset_sync.stage2_n_reg"]
+reason = "each domain's synchronized reset reaches the other domain only through a two-stage synchronizer"

@@ -31,12 +31,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072  -pitch 5.4  -offset 0.3
 
-# The M7 straps are the block's supply pins. VDD is centred on x = 20 + 40k
-# and VSS 20 um to its right, so every 40 um tile of the top level's feed grid
-# has one strap of each.
+# The M7 straps are the block's supply pins. The top level feeds each rail at
+# one point in every 40 um tile, so VDD is centred on x = 10 + 40k and VSS on
+# 30 + 40k, each 10 um inside its tile whether the tiles start at 0 or 20 um.
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {20.0 - $m7_width}] \
-  -pitch 40.0 -offset [expr {20.0 - $core_x0}] -starts_with POWER
+  -pitch 40.0 -offset [expr {10.0 - $core_x0}] -starts_with POWER
 
 # M6 straps every 10.8 um over the whole core, and a second set between them
 # over the upper band only. The lower leg keeps half the M6 straps, which

@@ -41,7 +41,7 @@ STAGES = [
     ("resize", ["3_4_place_resized.odb"], []),
     ("detail", ["3_5_place_dp.odb", "3_place.odb", "3_place.sdc"], ["flow/hooks/place_post.tcl"]),
     ("cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
-     ["flow/settings/cts.mk", "flow/hooks/cts_pre.tcl", "flow/hooks/cts_post.tcl"]),
+     ["flow/settings/cts.mk", "flow/hooks/cts_pre.tcl", "flow/hooks/cts_post.tcl", "flow/hooks/clock_balance.tcl"]),
     ("grt", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"], ["flow/settings/route.mk"]),
     ("route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"], []),
     ("finish", ["6_1_fill.odb", "6_1_fill.sdc", "6_1_merged.gds", "6_final.odb", "6_final.gds", "6_final.def",
