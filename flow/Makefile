@@ -28,7 +28,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: platform design-files synth floorplan place cts route finish eco restart check early \
-	check-floorplan check-final vt-share vt-share-final unit-cells report-place image test-check-floorplan \
+	check-floorplan check-final vt-share vt-share-final image-final unit-cells report-place image test-check-floorplan \
 	test-chain-trace test-vt-share clean
 
 # -----------------------------------------------------------------------------
@@ -48,7 +48,7 @@ $(PLATFORM)/config.mk: platform/derive_platform.py
 # compares the contents of each stage's inputs with those recorded at its
 # last run, removes the results from the first changed stage on, and dates
 # the kept ones after the sources.
-RESTART = $(PYTHON_EXE) scripts/restart.py --project $(PROJECT_DIR) --results $(RESULTS)
+RESTART = $(PYTHON_EXE) scripts/restart.py --project $(PROJECT_DIR) --results $(RESULTS) --logs $(LOGS)
 
 restart:
 	@mkdir -p $(RESULTS)
@@ -91,20 +91,24 @@ finish: platform design-files restart
 # ECO on the routed database
 # -----------------------------------------------------------------------------
 
-# The base variant's filled database is copied into the eco variant, repaired
-# and rerouted there by scripts/eco.tcl, and ORFS's final report and GDS steps
-# then run on it unchanged.
+# The base variant's filled database is copied into the eco variant and
+# repaired there by scripts/eco.tcl, and ORFS's detailed routing, fill, final
+# report and GDS steps then run on it unchanged.
 ECO_RESULTS := $(BUILD)/results/asap7/warmouth_mtt/eco
 ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
 
+ECO_STAMP = $$(cat $(RESULTS)/6_1_fill.odb scripts/eco.tcl | sha256sum | cut -c1-20)
+
 eco: finish
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	cp $(RESULTS)/5_route.sdc  $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	@if [ -e $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/stamp 2>/dev/null)" = "$(ECO_STAMP)" ]; then \
+		echo "eco: the routed database and eco.tcl are unchanged, so the ECO stands"; exit 0; \
+	fi; \
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_in.odb && \
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_in.sdc && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	echo "$(ECO_STAMP)" > $(ECO_RESULTS)/stamp
 
 # -----------------------------------------------------------------------------
 # Checks and reports on the placed design
@@ -147,6 +151,10 @@ report-place:
 
 image: $(RESULTS)/3_place.def
 	$(PYTHON_EXE) scripts/placement_image.py $(RESULTS)/3_place.def $(PROJECT_DIR)/runs/placement.png \
+		--platform $(PLATFORM)
+
+image-final:
+	$(PYTHON_EXE) scripts/placement_image.py $(dir $(FINAL))6_final.def $(PROJECT_DIR)/runs/layout.png \
 		--platform $(PLATFORM)
 
 unit-cells:

@@ -74,6 +74,21 @@ stage  = "layout"
 reason = "scan flops are swapped in before placement and the 16 chains are stitched by the flow"
 
 # -----------------------------------------------------------------------------
+# Netlist structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrd_req_addr[0]", "hrd_req_addr[1]", "hrd_req_addr[2]", "hrd_req_addr[3]", "hrd_req_addr[4]",
+          "hrd_req_addr[5]"]
+reason = "host reads fetch whole 64-byte lines, so the six low address bits are always zero (Interface Specification, section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "registers are word-wide and every access is taken as a word, so the byte address bits and the transfer size are not read; NONSEQ and SEQ differ only in bit 0 of the transfer type, which the slave does not need (Interface Specification, sections 2.5 and 3.2)"
+
+# -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 

@@ -43,9 +43,9 @@ proc branch_of {net} {
   }
 }
 
-# Timing names carry no escapes, unlike the database's
+# Timing names escape a slash inside a name, but no brackets
 proc sta_pin {name} {
-  return [string map {\\ ""} $name]
+  return [string map {\\[ [ \\] ]} $name]
 }
 
 proc sink_groups {block} {

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("action", choices=["check", "record"])
     parser.add_argument("--project", type=Path, required=True)
     parser.add_argument("--results", type=Path, required=True)
+    parser.add_argument("--logs", type=Path, help="log folder, whose logs ORFS also compares")
     args = parser.parse_args()
 
     stamps = args.results / "stamps"
@@ -102,6 +103,8 @@ def main():
     # Kept results are dated just now, in their old order, so that ORFS finds
     # them newer than every checked-out source.
     kept = [path for path in args.results.iterdir() if path.is_file()]
+    if args.logs and args.logs.is_dir() and changed is None:
+        kept += [path for path in args.logs.iterdir() if path.is_file()]
     kept.sort(key=lambda path: path.stat().st_mtime)
     now = time.time()
     for rank, path in enumerate(kept):
