@@ -85,23 +85,24 @@ set_output_delay {*}$fabric -min 0    $fabric_outputs
 # Resets
 # -----------------------------------------------------------------------------
 
-# With test_mode high the reset pins reach the registers past the
-# synchronizers. The tester holds them inactive while shifting and changes
-# them only between shift sequences, so their release has no removal check,
-# and their paths keep the functional bound of one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# With test_mode high the reset pins reach every register past the
+# synchronizers. The tester holds both inactive for the whole shift sequence,
+# so shift is timed with them at 1.
+set_case_analysis 1 [get_ports {rst_core_n rst_fabric_n}]
 
 # -----------------------------------------------------------------------------
 # Paths between clk_core and clk_fabric
 # -----------------------------------------------------------------------------
 
 # While shifting, every flop takes its scan input and each chain stays within
-# one clock, so no path between the two clocks is captured (the reset pins
-# are held inactive by the tester). These paths keep the functional bound of
-# one core period and lose the hold check, which would otherwise measure the
-# difference between the two trees at a data pin that is not selected.
+# one clock, so no path between the two clocks is captured. These paths keep
+# the functional bound of one core period and lose the hold check, which
+# would otherwise measure the difference between the two trees at a data pin
+# that is not selected.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# No hold check from clk_core to clk_fabric while shifting
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# The same bound from clk_fabric to clk_core
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# and no hold check on that side either while shifting
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
