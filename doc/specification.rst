@@ -753,3 +753,12 @@ on the set and issues its own read instead of joining a fetch that has
 already failed. An invalidation reports done only when intake is blocked,
 every stage from the descriptor read to the splitter's output register (an
 open run included) is empty, the slot table is empty and no tag is owed.
+
+12. RTL freeze
+==============
+
+The RTL in ``rtl/`` is frozen at commit 2f3d524, the commit that set
+``NUM_SLOTS`` to 20, and every run after it is on that RTL. The first full
+pass to GDS and the whole sign-off run called for no RTL change. From the
+freeze on, a change to ``rtl/`` needs a reason from a report, a review row or
+a failing test, and its commit message names that reason.

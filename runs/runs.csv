@@ -7,3 +7,6 @@ route_trial_2,870b0b6,5_route,,,,,0,0,,route_trial.rst
 placement_slots20,2f3d524,3_place,143.9,0.0,966.4,-14.6,,,,placement_slots20.rst
 placement_rectangle,2f3d524,3_place,140.5,0.0,967.5,-14.3,,,15105,placement_rectangle.rst
 route_trial_3,2f3d524,6_final (rectangle),30.9,0.0,,-39.8,0,0,,route_trial.rst
+full_pass_run1,2f3d524,6_final (stitched by location; stock tree),-8.7,-20.0,,3.4,0,0,,first_full_pass.rst
+full_pass_run2,2f3d524,6_final (stitched by branch; balanced tree),-16.9,-87.1,,-94.8,0,0,,first_full_pass.rst
+full_pass_eco1,2f3d524,eco 6_final (first ECO),-18.1,-76.9,,2.1,0,0,,first_full_pass.rst
