@@ -86,7 +86,7 @@ Also open, and not judged by `signoff`:
 - The Makefile does not yet write the LEF, Liberty, SPEF and SDC hand-off
   views; the GDS, netlist and IR map are written.
 - Bench gaps listed in `doc/verification.rst`.
-- CI: a run of `.ci/run` on a clean clone of 4daf371 passed in 13 minutes.
+- CI: a run of `.ci/run` on a clean clone of a7cfed5, with an empty HOME, passed in 15 minutes.
 
 ## Tools
 ## Tools
