@@ -8,7 +8,7 @@ SIGNOFF := signoff run signoff/warmouth_mtt.toml -j $(THREADS)
 PYTHON  ?= python3
 
 .PHONY: all model model-test bench mutants coverage function place early floorplan-checks \
-	own-checks ci signoff final-checks clean
+	own-checks ci signoff final-checks views clean
 
 all: place
 
@@ -71,16 +71,22 @@ ci: model-test function own-checks place early floorplan-checks
 # Full sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage from synthesis to the ECO, the whole sign-off run, then the own
-# checks of the final layout. Each one runs even where an earlier one failed,
-# and the target fails if any did.
+# Every stage from synthesis to the ECO, the whole sign-off run, the own
+# checks of the final layout and the hand-off views. Each one runs even where
+# an earlier one failed, and the target fails if any did.
 signoff:
 	$(MAKE) -C flow eco THREADS=$(THREADS)
 	$(MAKE) power-sources
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/warmouth_mtt || status=1; \
 	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) views THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+# GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of both modes and
+# the pin order of the routed block, in build/views
+views:
+	$(MAKE) -C flow views THREADS=$(THREADS)
 
 FINAL_NETLIST := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.v
 FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json

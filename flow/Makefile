@@ -29,7 +29,7 @@ OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: platform design-files synth floorplan place cts route finish eco restart check early \
 	check-floorplan check-final vt-share vt-share-final image-final unit-cells report-place image test-check-floorplan \
-	test-chain-trace test-vt-share clean
+	test-chain-trace test-vt-share views clean
 
 # -----------------------------------------------------------------------------
 # Seven-layer platform
@@ -109,6 +109,49 @@ eco: finish
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	echo "$(ECO_STAMP)" > $(ECO_RESULTS)/stamp
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The routed block as the chip integrates it: GDS, abstract LEF, a Liberty
+# timing model for each corner, netlist, SPEF, the SDC of each mode, the pin
+# order and the scan chains. Each Liberty view is written in an OpenROAD
+# session that loads its corner alone (see scripts/views.tcl), from the
+# functional SDC without its set_driving_cell line.
+VIEWS_VARIANT ?= eco
+VIEWS         := $(PROJECT_DIR)/build/views
+VIEWS_RESULTS  = $(BUILD)/results/asap7/warmouth_mtt/$(VIEWS_VARIANT)
+VIEWS_RUN      = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) VIEWS_DIR=$(VIEWS) \
+	VIEWS_SDC=$(VIEWS)/timing_model.sdc run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl
+VIEWS_FILES    = warmouth_mtt.gds warmouth_mtt.lef warmouth_mtt.v warmouth_mtt.spef \
+	warmouth_mtt_SS.lib warmouth_mtt_TT.lib warmouth_mtt_FF.lib \
+	warmouth_mtt_func.sdc warmouth_mtt_shift.sdc warmouth_mtt_pins.csv \
+	warmouth_mtt_scan_chains.json
+
+views: platform
+	@test -e $(VIEWS_RESULTS)/6_final.odb || { echo "views: $(VIEWS_RESULTS)/6_final.odb is missing"; exit 1; }
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/func.sdc > $(VIEWS)/timing_model.sdc
+	@! grep -q 'set_driving_cell' $(VIEWS)/timing_model.sdc || { echo "views: set_driving_cell is left in the model's SDC"; exit 1; }
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_SS CORNERS=SS VIEWS_LEF=1 \
+		SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_TT CORNERS=TT \
+		TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_FF CORNERS=FF \
+		FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS)/warmouth_mtt.gds
+	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS)/warmouth_mtt.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/warmouth_mtt.spef
+	cp $(PROJECT_DIR)/constraints/func.sdc  $(VIEWS)/warmouth_mtt_func.sdc
+	cp $(PROJECT_DIR)/constraints/shift.sdc $(VIEWS)/warmouth_mtt_shift.sdc
+	cp $(RESULTS)/scan_chains.json $(VIEWS)/warmouth_mtt_scan_chains.json
+	@! grep -h 'STA-1652' $(BUILD)/logs/asap7/warmouth_mtt/$(VIEWS_VARIANT)/7_views_*.log | head -3 | grep . \
+		|| { echo "views: the SPEF names pins that the database lacks"; exit 1; }
+	@for file in $(VIEWS_FILES); do \
+		test -s $(VIEWS)/$$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS)"
 
 # -----------------------------------------------------------------------------
 # Checks and reports on the placed design

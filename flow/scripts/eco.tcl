@@ -70,14 +70,14 @@ proc eco_pins {block} {
   return $pins
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized, so
-# that few routed nets need new wires.
+# Unchanged cells are locked while the new, moved and resized ones are
+# legalized, so that few routed nets need new wires.
 proc legalize_new {block cells_before} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        && [lrange [dict get $cells_before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -116,8 +116,15 @@ report_tns -digits 1
 # driver, or else a stronger driver.
 set clock_slew_limit 280.0
 # Sign-off holds the slew at register clock pins to 60 ps at the typical
-# corner, which is about 85 ps at the slow one.
-set sink_slew_limit  85.0
+# corner. Where a leaf's wire sets that slew, the slow corner reads about the
+# same: in run final, the pins of clknet_4_9__leaf_u_desc_cache/s1_gclk read
+# 65.3 ps at SS and 63.7 ps at TT in sign-off's extraction, 25 to 30 um from
+# their BUFx24, while an estimate limit of 85 ps at SS had let them pass. The
+# limit on the slow corner's estimate therefore stays below 60 ps.
+set sink_slew_limit  50.0
+# A driver whose loads lie on average further than this from its output goes
+# to their centre; else it is upsized.
+set move_um          12.0
 
 # A new buffer is placed through the detailed placer, which must have run
 # once in the session. With every cell locked it moves nothing.
@@ -129,7 +136,10 @@ set clock_ladders {
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
 set dbu [$block getDbUnitsPerMicron]
-set clock_fixes 0
+# Every decision is taken on one estimate, before any cell changes: a move
+# outside a repair command leaves the nets behind it without parasitics, and
+# later readings in the same pass then came out too low.
+set clock_actions {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUFx\w+|ICGx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
@@ -143,17 +153,22 @@ foreach inst [$block getInsts] {
   set loads 0
   set far_x 0.0
   set far_y 0.0
+  set all_x 0.0
+  set all_y 0.0
   foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     incr loads
-    set pin [sta::find_pin [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set pin_name [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property [sta::find_pin $pin_name] slew_max]
+    set worst [expr {max($worst, $slew)}]
     if {[string tolower [[$iterm getMTerm] getName]] eq "clk" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set sink_worst [expr {max($sink_worst, [get_property $pin slew_max])}]
+      set sink_worst [expr {max($sink_worst, $slew)}]
     }
     lassign [$iterm getAvgXY] found x y
+    set all_x [expr {$all_x + $x / double($dbu)}]
+    set all_y [expr {$all_y + $y / double($dbu)}]
     if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_um} {
-      lappend far $pin
+      lappend far $pin_name
       set far_x [expr {$far_x + $x / double($dbu)}]
       set far_y [expr {$far_y + $y / double($dbu)}]
     }
@@ -162,21 +177,58 @@ foreach inst [$block getInsts] {
 
   if {$worst > $clock_slew_limit && [llength $far] && [llength $far] < $loads} {
     set location [list [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$flavour -load_pins $far -location $location \
-      -buffer_name clksplit -net_name clksplit
-    puts [format "eco: %s drives %d far loads through a new buffer, load slew %.0f ps" $name [llength $far] $worst]
-    incr clock_fixes
+    lappend clock_actions [list split $name BUFx12f_ASAP7_75t_$flavour $far $location \
+      [format "drives %d far loads through a new buffer, load slew %.0f ps" [llength $far] $worst]]
+    continue
+  }
+  if {!$loads} continue
+  set centre_x [expr {$all_x / $loads}]
+  set centre_y [expr {$all_y / $loads}]
+  set offset [expr {abs($centre_x - $driver_x / double($dbu)) + abs($centre_y - $driver_y / double($dbu))}]
+  if {$sink_worst > $sink_slew_limit && $offset > $move_um} {
+    lappend clock_actions [list move $name $centre_x $centre_y \
+      [format "moved %.1f um to the centre of its %d loads, register clock pins %.0f ps" $offset $loads $sink_worst]]
     continue
   }
   foreach ladder $clock_ladders {
     set step [lsearch $ladder $size]
     if {$step >= 0 && $step < [llength $ladder] - 1} {
-      replace_cell [sta_name $name] [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavour
-      puts [format "eco: %s %s to %s, load slew %.0f ps, register clock pins %.0f ps" \
-        $name $size [lindex $ladder [expr {$step + 1}]] $worst $sink_worst]
-      incr clock_fixes
+      set larger [lindex $ladder [expr {$step + 1}]]
+      lappend clock_actions [list upsize $name ${larger}_ASAP7_75t_$flavour \
+        [format "%s to %s, load slew %.0f ps, register clock pins %.0f ps" $size $larger $worst $sink_worst]]
     }
   }
+}
+
+# Splits go first. insert_buffer stops with EST-0104 once a resize or a move
+# has left nets without parasitics, and replace_cell does not.
+set clock_fixes 0
+foreach action [lsort -command {apply {{a b} {
+    expr {[lsearch {split upsize move} [lindex $a 0]] - [lsearch {split upsize move} [lindex $b 0]]}}}} $clock_actions] {
+  lassign $action kind name
+  switch $kind {
+    split {
+      lassign $action kind name cell far location text
+      insert_buffer -buffer_cell $cell -load_pins [lmap pin $far {sta::find_pin $pin}] -location $location \
+        -buffer_name clksplit -net_name clksplit
+    }
+    move {
+      # The moved cell stays unlocked, so the next legalization places it
+      # beside the centre.
+      lassign $action kind name centre_x centre_y text
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      $inst setLocation [expr {round(($centre_x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+        [expr {round(($centre_y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+      $inst setPlacementStatus PLACED
+    }
+    upsize {
+      lassign $action kind name cell text
+      replace_cell [sta_name $name] $cell
+    }
+  }
+  puts "eco: $name $text"
+  incr clock_fixes
 }
 puts "eco: $clock_fixes clock nets mended"
 
@@ -185,9 +237,31 @@ puts "eco: $clock_fixes clock nets mended"
 if {$clock_fixes} {
   legalize_new $block $cells_before
   global_route -end_incremental
+  # Moves outside a repair command leave the estimator's list of stale nets
+  # filled, and the next repair then stops with EST-0104; an estimate from
+  # placement empties that list before the global-route estimate.
+  estimate_parasitics -placement
   global_route -start_incremental
   estimate_parasitics -global_routing
 }
+
+# Register clock pins after the mending, in the global-route estimate. For a
+# moved driver the estimate still joins the driver at its old place: in a
+# trial the net of clkbuf_4_9__f_u_desc_cache/s1_gclk had 16.5 um of new
+# global route and read 77 ps, against 15 ps from placement. Sign-off's
+# extraction of the routed result decides.
+set sink_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend sink_pins [list [get_full_name $pin] [get_property $pin slew_max]]
+}
+set sink_pins [lsort -real -decreasing -index 1 $sink_pins]
+set sink_over 0
+foreach entry $sink_pins {
+  if {[lindex $entry 1] > $sink_slew_limit} { incr sink_over }
+}
+puts [format "eco: register clock pins over %.0f ps: %d of %d, worst %.1f ps at %s" \
+  $sink_slew_limit $sink_over [llength $sink_pins] [lindex $sink_pins 0 1] [lindex $sink_pins 0 0]]
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -200,7 +274,10 @@ repair_design -slew_margin 20 -verbose
 # After detailed routing from these global routes, sign-off read setup 39 ps
 # worse than the estimate (+21 to -18 ps), hence the margin.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# With the flow's 15 ps, sign-off read -0.3 ps of hold at FF on two slot
+# registers behind an upsized leaf after detailed routing.
+set eco_hold_margin 25
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 legalize_new $block $cells_before
 check_placement -verbose
