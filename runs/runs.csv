@@ -10,3 +10,8 @@ route_trial_3,2f3d524,6_final (rectangle),30.9,0.0,,-39.8,0,0,,route_trial.rst
 full_pass_run1,2f3d524,6_final (stitched by location; stock tree),-8.7,-20.0,,3.4,0,0,,first_full_pass.rst
 full_pass_run2,2f3d524,6_final (stitched by branch; balanced tree),-16.9,-87.1,,-94.8,0,0,,first_full_pass.rst
 full_pass_eco1,2f3d524,eco 6_final (first ECO),-18.1,-76.9,,2.1,0,0,,first_full_pass.rst
+full_pass_eco2,2f3d524,eco 6_final (ECO 2; sign-off run final),17.7,0.0,,1.3,0,0,6907,first_full_pass.rst
+clean1,2f3d524,base 6_final (make signoff from a clean checkout of 194ac03; stopped in the ECO),-16.9,-87.1,,,0,0,,eco_clock_leaves.rst
+eco5,2f3d524,eco 6_final (leaf move; sign-off run 3),20.2,0.0,,-0.3,0,0,6912,eco_clock_leaves.rst
+clean2_eco6,2f3d524,eco 6_final (make signoff from a clean checkout of 0bd85ee; ECO 6),26.5,0.0,,10.6,0,0,7371,eco_clock_leaves.rst
+eco7,2f3d524,eco 6_final (far clock loads split; sign-off run 5: SIGNOFF PASS),13.6,0.0,,11.0,0,0,7390,eco_clock_leaves.rst

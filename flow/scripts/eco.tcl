@@ -111,9 +111,11 @@ report_tns -digits 1
 # Timing repair leaves clock nets alone. After routing, a level-2 net of the
 # splitter's capture branch left its far leaves with 490 ps of slew in
 # sign-off's extraction (600 ps in the global-route estimate), against
-# Liberty's 320 ps. Each clock net whose estimated load slew passes the limit
-# below gets a buffer of its own for the loads more than 25 um from its
-# driver, or else a stronger driver.
+# Liberty's 320 ps. Each clock net whose estimated load slew passes one of
+# the limits below gets a buffer of its own for the loads more than 25 um
+# from its driver. A net whose loads are all far moves its driver to them,
+# and one with no far load gets a stronger driver. In run signoff_run4 an
+# upsized driver left its one far register (26.4 um away) at 60.5 ps at TT.
 set clock_slew_limit 280.0
 # Sign-off holds the slew at register clock pins to 60 ps at the typical
 # corner. Where a leaf's wire sets that slew, the slow corner reads about the
@@ -175,10 +177,10 @@ foreach inst [$block getInsts] {
   }
   if {$worst <= $clock_slew_limit && $sink_worst <= $sink_slew_limit} continue
 
-  if {$worst > $clock_slew_limit && [llength $far] && [llength $far] < $loads} {
+  if {[llength $far] && [llength $far] < $loads} {
     set location [list [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]]
     lappend clock_actions [list split $name BUFx12f_ASAP7_75t_$flavour $far $location \
-      [format "drives %d far loads through a new buffer, load slew %.0f ps" [llength $far] $worst]]
+      [format "drives %d of %d loads, the far ones, through a new buffer, load slew %.0f ps" [llength $far] $loads $worst]]
     continue
   }
   if {!$loads} continue
