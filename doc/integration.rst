@@ -30,7 +30,11 @@ File                                Content
                                     length
 ==================================  ==========================================
 
-The SPEF is the flow's final extraction with the kit's RC rules. The macros
+The target fails if a view is missing or empty, if the model's SDC still
+holds ``set_driving_cell``, or if the SPEF names pins that the database
+lacks. The last two were seen to fail, on an SDC with the command indented
+and on the base variant's database, whose balance buffers share their nets'
+names. The SPEF is the flow's final extraction with the kit's RC rules. The macros
 have a typical-only timing view, so every figure that rests on an SRAM path
 is an estimate (specification, section 10.2).
 

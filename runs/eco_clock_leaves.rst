@@ -90,8 +90,7 @@ placement. Sign-off's extraction decides.
 ===================
 
 The whole ``signoff run signoff/warmouth_mtt.toml -j 8 --record`` of the ECO
-7 database (run 5, flow of commit 0bd85ee with the far-load rule of the
-landing commit, RTL 2f3d524) passed. Its verdict line is quoted below.
+7 database (run 5, flow of commit 9f95288, RTL 2f3d524) passed. Its verdict line is quoted below.
 
 .. code-block:: text
 
@@ -113,7 +112,8 @@ shift    FF      +1090.9      +11.0
 The worst register clock pin read 57.4 ps at TT
 (``u_slot_table/slot_seg[1675]_reg/CLK``), and the worst signal slew
 0.3075 ns at SS. The design grew from 48,717 to 55,338 placed cells and
-from 6,907 to 7,390 um2 of cell area, almost all of it hold buffers. Power
+from 6,907 to 7,390 um2 of cell area, almost all of it hold buffers: the
+final netlist holds 12,242, against 6,049 in the base flow's routed netlist. Power
 on the workload rose from 33.6 to 33.7 mW and wire length from 520,550 to
 532,037 um. The IR drop stayed at 2.65% on VDD and 2.06% on VSS of 0.7 V.
 The run renewed ``runs/signoff.csv``.
