@@ -117,3 +117,26 @@ final netlist holds 12,242, against 6,049 in the base flow's routed netlist. Pow
 on the workload rose from 33.6 to 33.7 mW and wire length from 520,550 to
 532,037 um. The IR drop stayed at 2.65% on VDD and 2.06% on VSS of 0.7 V.
 The run renewed ``runs/signoff.csv``.
+
+4 ``make signoff`` from a clean checkout
+=======================================
+
+Three runs of ``make signoff`` at 8 threads started from a fresh clone with
+an empty build folder. Run clean1 (commit 194ac03) reached the base
+variant's final database in under 80 minutes, and its ``6_final.v`` and
+``6_final.def`` equal those of the build folder byte for byte. It was
+stopped in its ECO once the ECO had changed. Run clean2 (commit 0bd85ee)
+went through in one piece in 145 minutes: synthesis to GDS with ECO 6, the
+whole sign-off run, the own checks of the final layout (all passed) and the
+hand-off views. Its sign-off run failed only ``clocks`` (60.5 ps, the same
+figure as run 4, since the flow repeats exactly at a fixed thread count) and
+``record`` (cell area and wire length more than 2% over the record of run
+``final``). After a pull of 9f95288 into the same checkout, ``make signoff``
+found the stages up to routing unchanged, redid the ECO (ECO 7) and all
+that follows in 82 minutes, and returned 0. Its own checks and views
+passed, and its sign-off run, with the figures of run 5 to the digit, read
+the line below.
+
+.. code-block:: text
+
+   SIGNOFF PASS warmouth_mtt: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -15,3 +15,4 @@ clean1,2f3d524,base 6_final (make signoff from a clean checkout of 194ac03; stop
 eco5,2f3d524,eco 6_final (leaf move; sign-off run 3),20.2,0.0,,-0.3,0,0,6912,eco_clock_leaves.rst
 clean2_eco6,2f3d524,eco 6_final (make signoff from a clean checkout of 0bd85ee; ECO 6),26.5,0.0,,10.6,0,0,7371,eco_clock_leaves.rst
 eco7,2f3d524,eco 6_final (far clock loads split; sign-off run 5: SIGNOFF PASS),13.6,0.0,,11.0,0,0,7390,eco_clock_leaves.rst
+clean2_rerun,2f3d524,eco 6_final (make signoff after a pull of 9f95288 into clean2; ECO 7: SIGNOFF PASS),13.6,0.0,,11.0,0,0,7390,eco_clock_leaves.rst

@@ -16,7 +16,8 @@ The whole sign-off run of the final database reads **SIGNOFF PASS**: all 29
 checks passed in both modes at SS, TT and FF (run 5, flow of commit 9f95288,
 RTL frozen at 2f3d524). `make signoff` has built the design from a clean
 checkout to GDS on M1 to M7, ECO included, with the sign-off run, the own
-checks and the hand-off views (run clean2, see below). The run records are
+checks and the hand-off views, and its sign-off run passed too (run clean2,
+see below). The run records are
 `runs/first_full_pass.rst` and `runs/eco_clock_leaves.rst`, and no row
 stands in `signoff/pending`.
 
@@ -75,8 +76,10 @@ Closed:
   0bd85ee from synthesis to GDS, the sign-off run, the own checks and the
   views in one piece in 145 minutes at 8 threads. Its ECO was the one of
   that commit, and sign-off failed only `clocks` (60.5 ps on one pin) and
-  `record`. After the pull of 9f95288, `make signoff` in the same checkout
-  redid the ECO and what follows.
+  `record`. After a pull of 9f95288, `make signoff` in the same checkout
+  found every stage up to routing unchanged, redid the ECO and what follows
+  in 82 minutes and returned 0. Its sign-off run read SIGNOFF PASS with all
+  30 checks, `record` included, and the figures of run 5.
 - The own checks of the final layout, each seen to fail on a bad input: the
   scan shift simulation of every chain, the four-state reset simulation, the
   chain trace and floorplan checks, the SLVT share, no shape on M8, M9 or
