@@ -99,7 +99,7 @@ Open, and not judged by `signoff`:
 - The Liberty views are not checked against the layout; sign-off does not
   judge a block's timing model.
 - Bench gaps listed in `doc/verification.rst`.
-- CI: a run of `.ci/run` on a clean clone of a7cfed5, with an empty HOME, passed in 15 minutes.
+- CI: a run of `.ci/run` on a clean clone of fae0f34, with an empty HOME, passed in 15 minutes.
 
 ## Tools
 
