@@ -14,6 +14,7 @@ all: place
 
 include checks/layout/layout.mk
 include checks/netsim/netsim.mk
+include checks/views/views.mk
 
 # -----------------------------------------------------------------------------
 # Models
@@ -87,6 +88,8 @@ signoff:
 # the pin order of the routed block, in build/views
 views:
 	$(MAKE) -C flow views THREADS=$(THREADS)
+	$(MAKE) view-checks
+	$(MAKE) test-view-checks
 
 FINAL_NETLIST := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.v
 FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json

@@ -29,7 +29,7 @@ OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: platform design-files synth floorplan place cts route finish eco restart check early \
 	check-floorplan check-final vt-share vt-share-final image-final unit-cells report-place image test-check-floorplan \
-	test-chain-trace test-vt-share views clean
+	test-chain-trace test-vt-share views path-groups hold-buffers clean
 
 # -----------------------------------------------------------------------------
 # Seven-layer platform
@@ -140,7 +140,9 @@ views: platform
 		TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_FF CORNERS=FF \
 		FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS)/warmouth_mtt.gds
+	$(PYTHON_EXE) $(PROJECT_DIR)/checks/views/outline_gds.py $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/warmouth_mtt.gds \
+		--notch "$$(sed -n 's/^export NOTCH_AREA *= *//p' settings/floorplan.mk)" \
+		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS)/warmouth_mtt.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/warmouth_mtt.spef
 	cp $(PROJECT_DIR)/constraints/func.sdc  $(VIEWS)/warmouth_mtt_func.sdc
@@ -152,6 +154,37 @@ views: platform
 		test -s $(VIEWS)/$$file || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
 	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS)"
+
+# -----------------------------------------------------------------------------
+# Path groups at SS
+# -----------------------------------------------------------------------------
+
+# Worst setup path of each group on the final database, with sign-off's SS
+# extraction
+PATH_GROUPS_SPEF ?= $(PROJECT_DIR)/build/signoff/warmouth_mtt/parasitics/SS.spef
+PATH_GROUPS_OUT  ?= $(PROJECT_DIR)/build/reports/path_groups_SS
+
+path-groups: platform
+	@test -s $(PATH_GROUPS_SPEF) || { echo "path-groups: $(PATH_GROUPS_SPEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(PATH_GROUPS_OUT))
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/path_groups.tcl RUN_LOG_NAME_STEM=7_path_groups \
+		PATH_GROUPS_DB=$(ECO_RESULTS)/6_final.odb PATH_GROUPS_SPEF=$(PATH_GROUPS_SPEF) PATH_GROUPS_OUT=$(PATH_GROUPS_OUT) \
+		CORNERS=SS SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	@test -s $(PATH_GROUPS_OUT).tsv || { echo "path-groups: no report"; exit 1; }
+	column -t -s '	' $(PATH_GROUPS_OUT).tsv | cut -c1-160
+
+# -----------------------------------------------------------------------------
+# Hold buffers by class
+# -----------------------------------------------------------------------------
+
+HOLD_OUT ?= $(PROJECT_DIR)/build/reports
+
+hold-buffers:
+	@mkdir -p $(HOLD_OUT)
+	HOLD_DB=$(RESULTS)/6_final.odb HOLD_OUT=$(HOLD_OUT)/hold_buffers_base.csv \
+		$(OPENROAD) scripts/hold_buffers.tcl
+	HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_OUT=$(HOLD_OUT)/hold_buffers_eco.csv \
+		$(OPENROAD) scripts/hold_buffers.tcl
 
 # -----------------------------------------------------------------------------
 # Checks and reports on the placed design

@@ -19,6 +19,16 @@ set tree_buffer    BUFx12f_ASAP7_75t_L
 set balance_step   12.0
 set buffer_delay   20.0
 
+# Two kinds of sink are balanced ahead of the target. The SRAMs need 50 ps
+# of hold on every input, and their reads start the paths that are designed
+# to a 300 ps read, so they are clocked 50 ps early. The return bus is
+# captured at its port registers from an input delay of zero at the mean
+# arrival, so their branch is clocked 40 ps early as well, which stays
+# inside the window that the port registers are allowed around the mean.
+set ::sram_advance 50.0
+set ::port_advance 40.0
+set early_ports    {hrd_rsp_*}
+
 # The gate above a sink, or the leaf cell that drives it if no gate does
 proc branch_of {net} {
   set leaf ""
@@ -48,20 +58,60 @@ proc sta_pin {name} {
   return [string map {\\[ [ \\] ]} $name]
 }
 
+# SRAM clock pins form a group of their own on their leaf, so that they can
+# be delayed apart from the leaf's registers. Group keys are the driver's
+# name, with /sram appended for such a group.
 proc sink_groups {block} {
   set groups [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match fakeram_* $master]} {
       set pin [$inst findITerm clk]
+      set key "[branch_of [$pin getNet]]/sram"
     } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
       set pin [$inst findITerm CLK]
+      set key [branch_of [$pin getNet]]
     } else {
       continue
     }
-    dict lappend groups [branch_of [$pin getNet]] [sta_pin "[$inst getName]/[[$pin getMTerm] getName]"]
+    dict lappend groups $key [sta_pin "[$inst getName]/[[$pin getMTerm] getName]"]
   }
   return $groups
+}
+
+# Registers whose data input an early port reaches through buffers only
+proc port_registers {block patterns} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    set net [$bterm getNet]
+    if {!$matched || $net eq "NULL"} continue
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+          dict set found [sta_pin [$inst getName]] 1
+        }
+      }
+    }
+  }
+  return $found
 }
 
 proc group_arrival {pins} {
@@ -72,8 +122,37 @@ proc group_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+proc sink_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [sta::find_pin $pin]]]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+}
+
 proc group_clock {pins} {
   return [get_name [lindex [get_property [sta::find_pin [lindex $pins 0]] clocks] 0]]
+}
+
+set ::early_registers [port_registers $block $early_ports]
+puts "clock_balance: [dict size $::early_registers] registers take $early_ports"
+
+# Advance of a group ahead of its domain's target
+proc group_advance {driver pins} {
+  if {[string match */sram $driver]} {
+    return $::sram_advance
+  }
+  foreach pin $pins {
+    if {[dict exists $::early_registers [regsub {/[^/]*$} $pin {}]]} {
+      return $::port_advance
+    }
+  }
+  return 0.0
 }
 
 set targets [dict create]
@@ -99,11 +178,19 @@ for {set round 1} {$round <= 4} {incr round} {
       $round $clock [lindex $sorted 0] [lindex $sorted end] $target]
     dict for {driver entry} $means {
       lassign $entry group_clock mean sinks
-      if {$group_clock ne $clock || $mean > $target - $balance_step} continue
-      set count [expr {max(1, int(($target - $mean) / $buffer_delay))}]
-      set inst [$block findInst $driver]
+      set group_target [expr {$target - [group_advance $driver $sinks]}]
+      if {$group_clock ne $clock || $mean > $group_target - $balance_step} continue
+      set count [expr {max(1, int(($group_target - $mean) / $buffer_delay))}]
+      set inst [$block findInst [string map {/sram {}} $driver]]
       lassign [$inst getLocation] x y
       set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+
+      # SRAM clock pins lie up to 80 um from their leaf. Their buffers are
+      # placed at the pins, so that the leaf drives the long wire and the
+      # macros see a short one.
+      if {[string match */sram $driver]} {
+        set location [sink_centre $sinks]
+      }
 
       # A gate is delayed at its clock input. A free leaf may also drive
       # further buffers, so its own sinks first get a buffer of their own.

@@ -85,6 +85,12 @@ report_clock_latency -digits 1
 # Repair
 # -----------------------------------------------------------------------------
 
+# The kit's hold buffers (HB1xp67 to HB4xp67) give about three times the
+# delay of BUFx2 for a little more area, and the platform's *xp* pattern bars
+# them. They are freed here, where the repair picks its hold buffer by delay
+# over area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 repair_timing_helper
 detailed_placement
 

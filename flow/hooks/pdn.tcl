@@ -38,6 +38,14 @@ set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {20.0 - $m7_width}] \
   -pitch 40.0 -offset [expr {10.0 - $core_x0}] -starts_with POWER
 
+# The last VDD strap falls at x = 210 and the next one outside the die, so
+# the partial column of tiles at the right edge gets a VDD strap of its own.
+# Without it the descriptor SRAMs there read the largest drop at SS.
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set edge_vdd_x [expr {$core_x1 - 3.0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch 40.0 -nets VDD \
+  -offset [expr {$edge_vdd_x - $core_x0}] -number_of_straps 1
+
 # M6 straps every 10.8 um over the whole core, and a second set between them
 # over the upper band only. The lower leg keeps half the M6 straps, which
 # leaves tracks for the host-read return bus.

@@ -277,9 +277,15 @@ repair_design -slew_margin 20 -verbose
 # worse than the estimate (+21 to -18 ps), hence the margin.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 # With the flow's 15 ps, sign-off read -0.3 ps of hold at FF on two slot
-# registers behind an upsized leaf after detailed routing.
+# registers behind an upsized leaf after detailed routing. On the final
+# database of sign-off run 5, the global-route estimate of hold slack at FF
+# was up to 22.5 ps above the extraction (17.0 ps at the 99.9th percentile),
+# so the margin stays at 25 ps. The kit's hold buffers are freed as in the
+# tree stage.
 set eco_hold_margin 25
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 legalize_new $block $cells_before
 check_placement -verbose
