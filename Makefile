@@ -96,6 +96,7 @@ FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chain
 
 final-checks:
 	$(MAKE) -C flow check-final vt-share-final THREADS=$(THREADS)
+	$(MAKE) -C flow path-groups hold-buffers THREADS=$(THREADS)
 	$(MAKE) gds-layers
 	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST) CHAINS=$(FINAL_CHAINS)
 	$(MAKE) reset-x NETLIST=$(FINAL_NETLIST)

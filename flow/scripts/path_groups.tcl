@@ -100,14 +100,16 @@ proc stages {path_end count} {
 set table  [open $::env(PATH_GROUPS_OUT).tsv w]
 close [open $::env(PATH_GROUPS_OUT).txt w]
 puts $table "group\tclass\tslack_ps\tstartpoint\tendpoint\tlargest_stages"
+set slacks [dict create]
 foreach group $groups {
   lassign $group name class selection
-  set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$selection]
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$selection]
   if {![llength $ends]} {
     error "path_groups: $name has no timed path"
   }
   set path_end [lindex $ends 0]
   set slack [expr {[get_property $path_end slack]}]
+  dict set slacks $name $slack
   set start [get_full_name [get_property $path_end startpoint]]
   set end   [get_full_name [get_property $path_end endpoint]]
   set largest [lmap row [stages $path_end 3] { format "%s %s %.1f" [lindex $row 1] [lindex $row 2] [lindex $row 0] }]
@@ -119,3 +121,19 @@ foreach group $groups {
 }
 close $table
 puts "path_groups: [llength $groups] groups in $::env(PATH_GROUPS_OUT).tsv"
+
+# Paths after an SRAM read are designed to a 300 ps read, 60 ps more than
+# the derated typical view gives, so each must show that much slack.
+set read_margin 60.0
+set short {}
+foreach group $groups {
+  lassign $group name class
+  if {$class ne "sram_read"} continue
+  if {[dict get $slacks $name] < $read_margin} {
+    lappend short "$name [format %.1f [dict get $slacks $name]] ps"
+  }
+}
+if {[llength $short]} {
+  error "path_groups: paths after an SRAM read below $read_margin ps of slack: [join $short {, }]"
+}
+puts "path_groups: every path after an SRAM read has $read_margin ps of slack or more"
