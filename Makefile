@@ -15,6 +15,7 @@ all: place
 include checks/layout/layout.mk
 include checks/netsim/netsim.mk
 include checks/views/views.mk
+include checks/handoff/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Models
@@ -90,6 +91,8 @@ views:
 	$(MAKE) -C flow views THREADS=$(THREADS)
 	$(MAKE) view-checks
 	$(MAKE) test-view-checks
+	$(MAKE) handoff-sdc-check model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
+	$(MAKE) test-handoff-sdc-check test-model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
 
 FINAL_NETLIST := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.v
 FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json

@@ -126,7 +126,7 @@ VIEWS_RUN      = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) VIEWS_DIR=$(VIEWS) \
 	VIEWS_SDC=$(VIEWS)/timing_model.sdc run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl
 VIEWS_FILES    = warmouth_mtt.gds warmouth_mtt.lef warmouth_mtt.v warmouth_mtt.spef \
 	warmouth_mtt_SS.lib warmouth_mtt_TT.lib warmouth_mtt_FF.lib \
-	warmouth_mtt_func.sdc warmouth_mtt_shift.sdc warmouth_mtt_pins.csv \
+	$(foreach m,func shift,$(foreach c,SS TT FF,warmouth_mtt_$(m)_$(c).sdc)) warmouth_mtt_pins.csv \
 	warmouth_mtt_scan_chains.json
 
 views: platform
@@ -145,8 +145,7 @@ views: platform
 		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS)/warmouth_mtt.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/warmouth_mtt.spef
-	cp $(PROJECT_DIR)/constraints/func.sdc  $(VIEWS)/warmouth_mtt_func.sdc
-	cp $(PROJECT_DIR)/constraints/shift.sdc $(VIEWS)/warmouth_mtt_shift.sdc
+	$(MAKE) -C $(PROJECT_DIR) handoff-sdc HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS)
 	cp $(RESULTS)/scan_chains.json $(VIEWS)/warmouth_mtt_scan_chains.json
 	@! grep -h 'STA-1652' $(BUILD)/logs/asap7/warmouth_mtt/$(VIEWS_VARIANT)/7_views_*.log | head -3 | grep . \
 		|| { echo "views: the SPEF names pins that the database lacks"; exit 1; }
@@ -230,8 +229,8 @@ image: $(RESULTS)/3_place.def
 		--platform $(PLATFORM)
 
 image-final:
-	$(PYTHON_EXE) scripts/placement_image.py $(dir $(FINAL))6_final.def $(PROJECT_DIR)/runs/layout.png \
-		--platform $(PLATFORM)
+	$(PYTHON_EXE) scripts/layout_image.py $(dir $(FINAL))6_final.def $(PROJECT_DIR)/runs/layout.png \
+		--platform $(PLATFORM) --floorplan settings/floorplan.mk
 
 unit-cells:
 	cd scripts && $(PYTHON_EXE) unit_cells.py $(RESULTS)/1_2_yosys.v --platform $(PLATFORM) \
