@@ -83,6 +83,8 @@ signoff:
 	$(SIGNOFF) --out build/signoff/warmouth_mtt || status=1; \
 	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) views THREADS=$(THREADS) || status=1; \
+	cp build/layout/handoff/ir_map.png build/layout/handoff/ir_map_VDD.csv build/layout/handoff/ir_map_VSS.csv \
+		build/views/ || status=1; \
 	exit $$status
 
 # GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of both modes and

@@ -92,12 +92,15 @@ finish: platform design-files restart
 # -----------------------------------------------------------------------------
 
 # The base variant's filled database is copied into the eco variant and
-# repaired there by scripts/eco.tcl, and ORFS's detailed routing, fill, final
-# report and GDS steps then run on it unchanged.
+# repaired there by scripts/eco.tcl, and ORFS's detailed routing, fill and
+# final report steps then run on it unchanged. scripts/eco_hold.tcl repairs
+# the hold checks that the extraction of that result leaves short, and the
+# same steps run once more, with the GDS.
 ECO_RESULTS := $(BUILD)/results/asap7/warmouth_mtt/eco
+ECO_LOGS    := $(BUILD)/logs/asap7/warmouth_mtt/eco
 ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
 
-ECO_STAMP = $$(cat $(RESULTS)/6_1_fill.odb scripts/eco.tcl | sha256sum | cut -c1-20)
+ECO_STAMP = $$(cat $(RESULTS)/6_1_fill.odb scripts/eco.tcl scripts/eco_common.tcl scripts/eco_hold.tcl | sha256sum | cut -c1-20)
 
 eco: finish
 	@if [ -e $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/stamp 2>/dev/null)" = "$(ECO_STAMP)" ]; then \
@@ -107,6 +110,9 @@ eco: finish
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_in.odb && \
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_in.sdc && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
+	cp $(ECO_LOGS)/6_report.log $(ECO_LOGS)/6_report_before_hold.log && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold && \
 	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	echo "$(ECO_STAMP)" > $(ECO_RESULTS)/stamp
 

@@ -10,6 +10,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 
 set block [ord::get_db_block]
 set eco_setup_margin 45
@@ -43,50 +44,6 @@ puts "eco: $renamed nets renamed apart from instances"
 # -----------------------------------------------------------------------------
 # Snapshot of placement and connectivity
 # -----------------------------------------------------------------------------
-
-# Timing names escape a slash inside a name, but no brackets
-proc sta_name {name} {
-  return [string map {\\[ [ \\] ]} $name]
-}
-
-proc eco_cells {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-proc eco_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set terminals {}
-    foreach iterm [$net getITerms] {
-      lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $terminals]
-  }
-  return $pins
-}
-
-# Unchanged cells are locked while the new, moved and resized ones are
-# legalized, so that few routed nets need new wires.
-proc legalize_new {block cells_before} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [lrange [dict get $cells_before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 set cells_before [eco_cells $block]
 set pins_before  [eco_pins $block]
@@ -276,13 +233,12 @@ repair_design -slew_margin 20 -verbose
 # After detailed routing from these global routes, sign-off read setup 39 ps
 # worse than the estimate (+21 to -18 ps), hence the margin.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-# With the flow's 15 ps, sign-off read -0.3 ps of hold at FF on two slot
-# registers behind an upsized leaf after detailed routing. On the final
-# database of sign-off run 5, the global-route estimate of hold slack at FF
-# was up to 22.5 ps above the extraction (17.0 ps at the 99.9th percentile),
-# so the margin stays at 25 ps. The kit's hold buffers are freed as in the
-# tree stage.
-set eco_hold_margin 25
+# Hold is repaired to the flow's 15 ps on the global-route estimate, which
+# can promise up to 22.5 ps that the extraction does not give (sign-off run
+# 5, FF). The checks that the extraction leaves short are repaired after
+# detailed routing by eco_hold.tcl. The kit's hold buffers are freed as in
+# the tree stage.
+set eco_hold_margin 15
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -295,31 +251,15 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 set cells_after [eco_cells $block]
-set pins_after  [eco_pins $block]
 
-set touched [dict create]
-dict for {name terminals} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terminals} {
-    dict set touched $name 1
-  }
-}
-dict for {name placement} $cells_after {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $placement} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-
+set touched [touched_nets $block $cells_before $pins_before]
 set changed_cells 0
 dict for {name placement} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $placement} {
     incr changed_cells
   }
 }
-puts "eco: $changed_cells cells added, moved or resized, [dict size $touched] nets with new pins or moved pins"
+puts "eco: $changed_cells cells added, moved or resized, [llength $touched] nets with new pins or moved pins"
 
 # Detailed routing in place stopped twice on pins that lost their access
 # points beside new cells (DRT-1231). Every signal wire is therefore removed,
