@@ -7,7 +7,7 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/warmouth_mtt.toml -j $(THREADS)
 PYTHON  ?= python3
 
-.PHONY: all model model-test bench mutants coverage function place early floorplan-checks \
+.PHONY: all formal model model-test bench mutants coverage function place early floorplan-checks \
 	own-checks ci signoff final-checks views clean
 
 all: place
@@ -26,6 +26,10 @@ model:
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q
+
+# Counter wrap at 2^32, proved on the counter unit alone
+formal:
+	$(MAKE) -C tb/formal
 
 # -----------------------------------------------------------------------------
 # Function: lock, design and testbench, then mutants
@@ -65,7 +69,7 @@ own-checks:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model-test function own-checks place early floorplan-checks
+ci: model-test formal function own-checks place early floorplan-checks
 	$(MAKE) -C flow test-chain-trace THREADS=$(THREADS)
 	$(MAKE) test-power-sources ODB=$(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/2_floorplan.odb
 

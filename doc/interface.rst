@@ -186,7 +186,9 @@ the page is the entry with bits *s*-1 to 0 cleared; bits *s*-1 to 1 are
 ignored. Two entries are contiguous when both are present and the second
 page's physical address equals the first's plus 2^\ *s*. The sum is taken
 without wrap, so a page at the top of the 64-bit space is not contiguous with
-page 0.
+page 0. This holds within a line and across a line boundary. A run can end on
+the last byte of the space, and ``run_addr`` + ``run_len`` then equals
+2^64 exactly.
 
 4.3 Check and translation
 -------------------------
@@ -290,9 +292,14 @@ Address  Name                Access  Side  Description
 0x054    ``CNT_FAULTS``      RW      core  Fault runs taken by the DMA engine
 =======  ==================  ======  ====  ======================================
 
-Counters are 32 bits and wrap. A write to a counter clears it, whatever the
-data. A core reset clears the core-side registers, and a fabric reset clears
-the fabric-side registers.
+Counters are 32 bits and wrap. A counter that reads 0xFFFF_FFFF reads 0
+after its next event, and no register records the wrap. Each counter counts
+at most one event in each ``clk_core`` cycle, so software that keeps totals
+reads every counter at least once in 2^32 cycles (5.05 s) and takes
+differences modulo 2^32. A write to a counter clears it, whatever the data,
+and an event counted in the same cycle as the write leaves it at 1. A core
+reset clears the core-side registers, and a fabric reset clears the
+fabric-side registers.
 
 5.2 Commands
 ------------
@@ -318,6 +325,15 @@ Requests accepted after ``done`` read the descriptor and page entries from
 host memory as they stand after the command began. Software changes a
 descriptor or page entry in host memory, issues the command, and waits for
 ``done`` before it relies on the change.
+
+A core reset ends a command that is busy when the reset is taken, and a
+command written while the core is in reset, in the same way. ``CMD_STATUS``
+shows ``done`` with ``busy`` clear, ``CMD`` keeps the command's code and
+``CMD_KEY`` its key, and no later ``done`` follows from the command. The
+command need not be issued again, because the caches are swept after the
+reset (section 6.2), so requests accepted after the reset read host memory as
+it stands. The counters, ``FAULT_STATUS`` and ``FAULT_INFO`` read 0, as after
+every core reset.
 
 5.3 Configuration
 -----------------
@@ -407,6 +423,13 @@ RAM in one cycle                            other retries one cycle later. The
 A host-read error and requests joined to    Every request that waited on the
 that fetch                                  read ends with fault 6; a later
                                             request fetches the line again
+A descriptor read that fails and later      The request ends with fault 6.
+requests on the key                         Nothing is cached and no cached
+                                            descriptor is dropped. Every later
+                                            request on the key, also one
+                                            accepted before the failure, reads
+                                            the descriptor again and takes its
+                                            fault and runs from that read
 Invalidation command and requests           Requests accepted before the
                                             command use old or new contents
                                             (order free); requests accepted

@@ -735,8 +735,10 @@ the host reads. It models the descriptor cache of 256 entries at
 slots with claims, joins, conflict waits and failed fetches, the descriptor
 miss, the invalidation commands and a new table base, with the counters and
 fault status. Returns can be given in any order, with errors, and
-``run_ready`` can be held low. Cycle timing, resets, tags and the AHB slave
-are not modelled. Its own tests are in ``model/tests`` and run under pytest
+``run_ready`` can be held low. A core reset ends the command in progress
+and drops every cached descriptor and line, the slots and the owed reads.
+Cycle timing, tags and the AHB slave are not modelled, and the slot count
+defaults to the RTL's 20. Its own tests are in ``model/tests`` and run under pytest
 from ``model/``.
 
 11.2 Ordering model checks

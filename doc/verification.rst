@@ -42,6 +42,18 @@ File                         Contents
 ``tb/mtt_tb_tests.svh``      Test sequences selected by ``+test``
 ===========================  ================================================
 
+The counter wrap is proved apart from the bench (section 3.4), with the files
+listed below.
+
+===================================  ========================================
+File                                 Contents
+===================================  ========================================
+``tb/formal/mtt_counters_wrap.sv``   Formal harness of ``mtt_counters``
+``tb/formal/mtt_counters_wrap.sby``  Proof and cover tasks
+``tb/formal/Makefile``               Runs the proof on the RTL and on a
+                                     saturating copy
+===================================  ========================================
+
 2. Neighbour models
 ===================
 
@@ -89,15 +101,20 @@ from host memory and the table base that software last enabled. It follows
 the Interface Specification, section 4: the four checks in their order,
 offsets computed at 72 bits, zero length, merging of up to eight
 contiguous present pages across line boundaries, and the run rules of late
-faults 5 and 6. The scoreboard compares every field of every run with the
-model, in request order. A request ends at its one run with ``run_last``,
-and a run taken with no request in flight fails. A core reset ends the
-requests in flight, so any later run of theirs fails as unexpected.
+faults 5 and 6. Page addresses are summed at 72 bits, so the top page of the
+64-bit space never merges with page 0. A failed descriptor read is not
+cached, so the model takes every descriptor from host memory as it stands.
+The scoreboard compares every field of every run with the model, in request
+order. A request ends at its one run with ``run_last``, and a run taken with
+no request in flight fails. A core reset ends the requests in flight, so any
+later run of theirs fails as unexpected.
 
 Where a test rewrites host memory and then issues an invalidation, a request
 in flight between the change and the moment the bench reads ``done`` may
 match either the earlier or the new contents. Requests accepted after that
-read must match the new contents.
+read must match the new contents. A core reset also ends the change, because
+the sweep after it drops every cached descriptor and line, and it ends a
+running command as done.
 
 3.2 Port assertions
 -------------------
@@ -151,8 +168,9 @@ The sequences check the following as well:
 * When the block is quiet, ``CNT_REQUESTS``, ``CNT_RUNS``, ``CNT_FAULTS``,
   ``CNT_DESC_MISS`` and ``CNT_LINE_MISS`` equal the counts seen at the
   ports, and ``FAULT_STATUS`` and ``FAULT_INFO`` equal their values derived
-  from the fault runs taken. ``CNT_JOINS`` is checked in the directed cases
-  of the registers and collide runs.
+  from the fault runs taken. Counts are compared modulo 2\ :sup:`32`.
+  ``CNT_JOINS`` is checked in the directed cases of the registers, collide
+  and reset_core runs.
 * Directed cases count the host reads of chosen lines and descriptors.
 * With ``test_mode`` high the reset synchronizers are bypassed (Warmouth-MTT
   Specification, section 6.1), so ``req_ready``, ``run_valid``,
@@ -161,10 +179,43 @@ The sequences check the following as well:
 * A core-side register answers ERROR while the core is in reset, and an
   access within 40 ns of the core reset's end may answer either way. A
   transfer caught by a fabric reset ends OKAY with read data 0.
+* After a core reset that caught a command, ``CMD_STATUS`` reads done with
+  busy clear, ``CMD`` and ``CMD_KEY`` keep their values, every counter,
+  ``FAULT_STATUS`` and ``FAULT_INFO`` read 0, and no done follows once it
+  has been cleared (section 4.2).
 * Every read has returned and every request has ended when a run finishes.
 * A run stops after 200,000 to 300,000 ``clk_core`` cycles, a wait for the
   block to drain or for an AHB transfer has its own limit, and 30,000 cycles
   without a run or an accepted request while requests are in flight fail.
+
+3.4 Counter wrap proof
+----------------------
+
+No run reaches 2\ :sup:`32` events, and software can only clear a counter,
+not preset it. The wrap is therefore proved on ``mtt_counters`` alone with
+SymbiYosys, by ``make -C tb/formal``. The RTL is read with ``read_slang`` and
+its own clock gates, under ``multiclock on``, with ``scan_en`` at 0. The
+harness drives the event, reset and write inputs freely and reads one
+counter, chosen by the solver, in every cycle. Its own 32-bit count follows
+the Interface Specification, section 5.1. An event counts at the edge after
+it is seen, a write clears the count, an event at the edge of the write
+still counts, and the sum wraps to 0. The start state is free, so the first
+read sets the count, and every later read must equal it.
+
+The tasks and the outcome that each needs are listed below.
+
+===================  ==========================  ============================
+Run                  Design                      Passes when
+===================  ==========================  ============================
+``wrap``, prove      ``rtl/mtt_counters.sv``     Proved by k-induction,
+                                                 depth 24
+``wrap``, cover      ``rtl/mtt_counters.sv``     A read of 0xFFFF_FFFF
+                                                 followed by a read of 0,
+                                                 with no write or reset
+                                                 between, is reached
+``wrap_saturating``  Copy whose counter stops    The proof fails
+                     at 0xFFFF_FFFF
+===================  ==========================  ============================
 
 4. Runs
 =======
@@ -207,8 +258,10 @@ and memory of the design at random values.
        that runs past it and the whole space as one region. Faults 5 and 6
        in the first, a middle and the last line of 1 MB requests, on a
        request's first page and on a line boundary. A failed descriptor
-       read. An error return on a line that two later requests joined, and
-       a later request that reads the line again.
+       read, and the requests after it (section 4.2). Physical pages at the
+       top of the 64-bit space (section 4.2). An error return on a line that
+       two later requests joined, and a later request that reads the line
+       again.
      - R5, R6, R7
    * - ``+test=invalidate +seed=4``
      - Each command with a line or descriptor miss outstanding and the data
@@ -229,9 +282,10 @@ and memory of the design at random values.
      - Core resets in traffic at lengths from 20 ns up, at ten phases of a
        core cycle, with reads owed and returned from 8 cycles before release
        to 400 cycles after it, a core-side read and a request in the first
-       cycle after release, four core resets with ``test_mode`` high, and
-       at 16 steps of 1.25 ns through the configuration, command and
-       core-side register crossings.
+       cycle after release, four core resets with ``test_mode`` high,
+       commands caught by a core reset (section 4.2), and at 16 steps of
+       1.25 ns through the configuration, command and core-side register
+       crossings, after each of which ``CMD_STATUS`` must read done.
      - R3, R4, R12
    * - ``+test=reset_fabric +seed=7``
      - Fabric resets alone in traffic with ``req_valid`` held high, with the
@@ -290,6 +344,51 @@ Table full       18 hits on other sets, so that R3 waits for  X and Y read once
 In the full case R3 may join R2's fetch or find Y present, depending on when
 Y returns, so ``CNT_JOINS`` is not checked there.
 
+4.2 Directed cases of the specification
+---------------------------------------
+
+The directed phases below check behaviour that the Interface Specification
+states in sections 4.2, 5.1, 5.2 and 7. Every request in them is also scored
+against the reference model. Reads are counted at the host-read request
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Run
+     - Phase
+     - Checked
+   * - faults
+     - Requests after a failed descriptor read
+     - Key A shares its cache entry with key B, which is cached. The next read
+       of A's descriptor fails, and that request ends with fault 6. A later
+       request on B makes no read, so B stays cached. Two later requests on
+       A read A's descriptor once more between them and translate in full.
+       Of two requests on key C, queued back to back, the first ends with
+       fault 6 and the second reads the descriptor again and translates.
+   * - faults
+     - Physical pages at the top of the space
+     - With page shifts 12, 21 and 30, pages climb to the top page
+       (2\ :sup:`64` - 2\ :sup:`s`) and go on with page 0, once within a
+       line and once across a line boundary. Requests that cross to page 0
+       give two runs, the first ending at 2\ :sup:`64`. Runs end on the last
+       byte of the space, one run is the last byte alone, and with 4 KB
+       pages eight pages merge into one run that ends at the top. The
+       reference model's own answer for each of these requests is checked
+       first.
+   * - reset_core
+     - Commands caught by a core reset
+     - For commands 1, 2 and 3, a held run keeps the command draining while
+       the descriptor or the line is rewritten, and a core reset of 25 to
+       35 ns falls. ``CMD_STATUS`` reads done at once. After the sweep, the
+       counters, ``FAULT_STATUS`` and ``FAULT_INFO`` read 0, and once done is
+       cleared it stays clear for 100 cycles. The next request reads the
+       descriptor and the line once each and sees the new contents with no
+       second command, and the same command then completes as usual.
+       Command 2 written during a 200 ns core reset reads done at once, with
+       ``STATUS`` showing the core in reset and no command busy.
+
 5. Figures
 ==========
 
@@ -333,6 +432,12 @@ another key that shares its entry, which the Interface Specification, section
 5.2, does not allow. The descriptor cache now compares the full key before it
 drops an entry.
 
+With the directed cases of section 4.2 added, the twelve runs pass on the RTL
+frozen at commit 2f3d524, in the bench check of the sign-off tool with the
+same build. They took 3.1 s of simulation and 477,589 ``clk_core`` cycles,
+of which the faults run took 7,619 and the reset_core run 48,089. No check of
+section 4.2 failed on that RTL.
+
 Each check was seen to fail once, on a copy of the bench with one fault
 planted in its own models. The planted faults are listed below with the
 failure that they gave.
@@ -364,15 +469,18 @@ Any line of the same set counted as in flight   Line read again while its
                                                 fetch is in flight
 Fault-run offset one byte late                  Run differs from the
                                                 reference model
+Model sums page addresses at 64 bits            Reference model gives one
+                                                run for a request across
+                                                the top page, expected two
 ==============================================  ============================
 
-The checks of the claim-search sweep and of the test-mode reset were seen to
-fail on copies of the RTL with one change each, built outside the repository
-with the Verilator options of the sign-off bench. The first two changes are
-the two readings of a mutant that survived a mutant draw on the 16-slot RTL,
-with bit 0 of the slot constant inverted in the below-tail compare of
-``mtt_line_lookup``. The changes are listed below with the first failure that
-each gave.
+The checks of the claim-search sweep, of the test-mode reset and of section
+4.2 were seen to fail on copies of the RTL with one change each, built outside
+the repository with the Verilator options of the sign-off bench. The first two
+changes are the two readings of a mutant that survived a mutant draw on the
+16-slot RTL, with bit 0 of the slot constant inverted in the below-tail
+compare of ``mtt_line_lookup``. The changes are listed below with the first
+failure that each gave.
 
 ============================================  ==============================
 Change                                        Failure reported
@@ -388,7 +496,23 @@ Join event never raised                       collide: ``CNT_JOINS`` reads
 Reset synchronizer ignores ``test_mode``      reset_core: ``hrd_rsp_ready``
                                               high before the first edge of
                                               a reset in test mode
+Failed descriptor read written to             faults: the descriptor of the
+``desc_lo`` and ``desc_hi``                   key sharing the entry read
+                                              twice, expected once
+No-wrap term dropped from the splitter's      faults: top page merged with
+adjacency compare                             page 0, run differs from the
+                                              reference model
+Core reset ends a command without setting     reset_core: ``CMD_STATUS``
+done                                          reads 0, expected 2
+Sweep after a core reset leaves ``desc_lo``   reset_core: request after a
+                                              reset that caught command 1
+                                              ends with fault 4, expected
+                                              none
 ============================================  ==============================
+
+The counter wrap proof of section 3.4 passes on the RTL, with the cover
+reached at step 5, and fails on the saturating copy at step 5, in about 4 s
+for the three tasks.
 
 6.2 Coverage
 ------------
@@ -434,9 +558,11 @@ Module              Line text                      Why no input reaches it
 
 The sign-off mutant check (run ``cov_mut``) caught 30 of 30 mutants drawn
 over all modules, against a bar of 85%, and 20 of 20 in control logic,
-against 70%. No mutant was proved equivalent or set aside. The default draw
-on the 20-slot RTL holds no mutant of the below-tail compare, which is why
-that compare was checked with the RTL copies of section 6.1.
+against 70%. No mutant was proved equivalent or set aside. With the directed
+cases of section 4.2 added, the default draw was again caught in full, 30 of
+30 and 20 of 20. The default draw on the 20-slot RTL holds no mutant of the
+below-tail compare, which is why that compare was checked with the RTL copies
+of section 6.1.
 
 7. Not covered
 ==============
@@ -446,22 +572,18 @@ The following is not checked by the bench:
 * Scan shift. ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode``
   is raised only around four core resets of the reset_core run. The bypass
   of the fabric's reset synchronizer is not checked at the ports.
-* Counter wrap at 2\ :sup:`32`, which no run reaches.
-* Physical pages near 2\ :sup:`64`, where the next page would wrap,
-  because test pages are drawn below 2\ :sup:`63`.
 * A rewrite of host memory that spans more than one line or descriptor
   before one invalidation, because the model keeps two versions only.
-* A request on a key after its descriptor read failed, without an
-  invalidation in between, since the specification does not state whether a
-  failed descriptor is cached.
-* ``CNT_JOINS`` outside the directed cases of the registers and collide
-  runs, and the line-crossing rate, which is reported without a bound.
+* ``CNT_JOINS`` outside the directed cases of the registers, collide and
+  reset_core runs, and the line-crossing rate, which is reported without a
+  bound.
+* The counter wrap at the ports. No run reaches it, and the proof of
+  section 3.4 covers ``mtt_counters`` alone, with one counter read in every
+  cycle.
 * A slot count other than 20. The claim-search sweep counts one slot for
   each request, modulo 20, so with fewer slots it would not visit every
   start slot.
 * Conditions within an expression and state-machine transitions, which the
   coverage check does not measure.
-* The outcome of a command caught by a core reset. The bench checks only
-  that ``CMD_STATUS.busy`` clears and that the block translates again.
 * The exact edge at which a reset is taken. The bench allows two edges for a
   reset of one domain alone and none for both together.

@@ -28,10 +28,11 @@ from .formats import (
     descriptor_address,
 )
 
-NUM_SLOTS = 16
+NUM_SLOTS = 20
 CACHE_ENTRIES = 256
 MAX_MERGE = 8
 LINE_MASK = (1 << 58) - 1
+COUNTER_MASK = (1 << 32) - 1
 
 
 @dataclass
@@ -138,7 +139,7 @@ class TranslationModel:
     # ------------------------------------------------------------ ports
 
     def accept(self, request):
-        self.counters["requests"] += 1
+        self._count("requests")
         self.inbox.append(("request", request))
         self._advance()
 
@@ -160,6 +161,10 @@ class TranslationModel:
                 error = True
             else:
                 data = self.memory.read_block(read.address)
+
+        # return of a read issued before a core reset
+        if target is None:
+            return
 
         if isinstance(target, Walk):
             self._descriptor_return(target, error, data)
@@ -195,6 +200,29 @@ class TranslationModel:
 
     def clear_fault_status(self, mask):
         self.fault_status &= ~mask
+
+    # A core reset ends every request in flight without a further run. A
+    # command not yet done is reported done, and needs no second issue,
+    # because the sweep after the reset drops every cached descriptor and
+    # line. Reads already issued stay owed and their returns are discarded.
+    def core_reset(self):
+        for item in self.inbox:
+            if item[0] == "command":
+                self.commands_done += 1
+            elif item[0] == "configure":
+                self.table_base = item[1] & ~0x3F & MASK64
+        self.inbox.clear()
+        self.segments.clear()
+        self.slots.clear()
+        self.descriptor_wait = None
+        self.reads = {number: (read, None) for number, (read, _) in self.reads.items()}
+
+        self.descriptors = [None] * CACHE_ENTRIES
+        self.tags = [None] * CACHE_ENTRIES
+        self.banks = [None] * CACHE_ENTRIES
+        self.counters = dict.fromkeys(self.counters, 0)
+        self.fault_status = 0
+        self.fault_info = None
 
     @property
     def idle(self):
@@ -232,7 +260,7 @@ class TranslationModel:
 
             # one descriptor miss at a time, and the requests behind it wait
             self.descriptor_wait = walk
-            self.counters["desc_miss"] += 1
+            self._count("desc_miss")
             self._issue(descriptor_address(self.table_base, request.key), "descriptor", walk)
         return progress
 
@@ -252,6 +280,8 @@ class TranslationModel:
             self.tags = [None] * CACHE_ENTRIES
         self.commands_done += 1
 
+    # A failed read caches nothing and leaves the entry as it was, so the
+    # next request on the key misses and reads the descriptor again.
     def _descriptor_return(self, walk, error, data):
         self.descriptor_wait = None
         if error:
@@ -335,7 +365,7 @@ class TranslationModel:
             slot.fetch = Fetch(segment.line, slot)
         else:
             slot.fetch = claim.fetch
-            self.counters["joins"] += 1
+            self._count("joins")
         return slot
 
     def _issue_waiting(self):
@@ -353,7 +383,7 @@ class TranslationModel:
                 continue
 
             fetch.state = "issued"
-            self.counters["line_miss"] += 1
+            self._count("line_miss")
             self._issue(fetch.line * LINE_BYTES, "line", fetch)
 
     def _issue(self, address, kind, target):
@@ -458,10 +488,15 @@ class TranslationModel:
         run = replace(run, tag=walk.request.tag, access=walk.request.access)
         self.runs.append(run)
         walk.runs += 1
-        self.counters["runs"] += 1
+        self._count("runs")
         if run.fault != FAULT_NONE:
-            self.counters["faults"] += 1
+            self._count("faults")
             if self.fault_status == 0:
                 self.fault_info = (run.fault, run.tag)
             self.fault_status |= 1 << run.fault
 
+    # ------------------------------------------------------------ counters
+
+    # 32 bits, wrapping to 0 with no status
+    def _count(self, name):
+        self.counters[name] = (self.counters[name] + 1) & COUNTER_MASK

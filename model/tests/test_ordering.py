@@ -183,6 +183,20 @@ def test_failed_claim_waits_then_reads_again(model, region):
     assert [(run.tag, run.fault) for run in model.take_runs()] == [(1, FAULT_HOST_READ), (2, FAULT_NONE)]
 
 
+def test_request_behind_failed_descriptor_reads_again(memory, model, region):
+    space = region()
+    space.map_contiguous(0, 8, 0x0000_0001_0000_0000)
+    memory.fail(descriptor_address(TABLE_BASE, KEY))
+
+    model.accept(request(0, tag=1))
+    model.accept(request(1, tag=2))
+    respond_descriptor(model)
+    respond_descriptor(model)
+    model.drain()
+    assert [(run.tag, run.fault) for run in model.take_runs()] == [(1, FAULT_HOST_READ), (2, FAULT_NONE)]
+    assert model.counters["desc_miss"] == 2
+
+
 def test_error_in_middle_of_joined_request(memory, model, region):
     space = region()
     space.map_contiguous(0, 24, 0x0000_0001_0000_0000)
@@ -265,6 +279,48 @@ def test_command_waits_for_requests_in_flight(model, region):
     model.drain()
     assert [run.tag for run in model.take_runs()] == [1, 2]
     assert model.counters["line_miss"] == 2
+
+
+def test_core_reset_ends_command_as_done(memory, model, region):
+    space = region()
+    space.map_contiguous(0, 8, 0x0000_0001_0000_0000)
+    model.translate([request(0)])
+
+    space.map(0, [0x0000_0005_0000_0000])
+    memory.write_descriptor(TABLE_BASE, Descriptor(VA_BASE, 1 << 30, space.array, KEY, PD, rights=0x3))
+    model.set_run_ready(False)
+    model.accept(request(1, tag=1))
+    model.command(CMD_INV_LINES)
+    model.drain()
+    assert model.commands_done == 0
+
+    model.core_reset()
+    model.set_run_ready(True)
+    assert model.commands_done == 1
+    assert model.take_runs() == []
+    assert model.counters == dict.fromkeys(model.counters, 0)
+    assert model.fault_status == 0 and model.fault_info is None
+
+    runs = model.translate([request(0, tag=2)])
+    assert [(run.tag, run.address, run.fault) for run in runs] == [(2, 0x0000_0005_0000_0000, FAULT_NONE)]
+    assert model.counters["desc_miss"] == 1
+    assert model.counters["line_miss"] == 1
+
+
+def test_core_reset_discards_owed_returns(model, region):
+    space = region()
+    space.map_contiguous(0, 8, 0x0000_0001_0000_0000)
+
+    model.accept(request(0, tag=1))
+    respond_descriptor(model)
+    (read,) = line_reads(model)
+    model.core_reset()
+    assert model.outstanding() == [read]
+
+    model.respond(read.number)
+    assert model.take_runs() == []
+    assert model.tags == [None] * 256
+    assert model.idle
 
 
 def test_new_table_base_after_requests_in_flight(memory, model, region):

@@ -185,6 +185,26 @@ def test_descriptor_read_error(memory, model, region):
     assert model.translate([request(VA_BASE, 0)]) == [fault_run(FAULT_NONE)]
 
 
+def test_failed_descriptor_read_keeps_entry(memory, model, region):
+    space = region()
+    space.map_contiguous(0, 8, 0x0000_0001_0000_0000)
+    sharer = KEY ^ 0x0001_0000
+    memory.write_descriptor(TABLE_BASE, Descriptor(VA_BASE, 1 << 20, space.array, sharer, PD))
+    model.translate([request(VA_BASE, 0, key=sharer)])
+
+    memory.fail(descriptor_address(TABLE_BASE, KEY))
+    assert model.translate([request(VA_BASE, 64)]) == [fault_run(FAULT_HOST_READ)]
+    assert model.descriptors[(KEY >> 8) & 0xFF].key == sharer
+    assert model.translate([request(VA_BASE, 0, key=sharer)]) == [fault_run(FAULT_NONE)]
+    assert model.counters["desc_miss"] == 2
+
+    runs = model.translate([request(VA_BASE + 0x10, 64)])
+    assert runs == [Run(0x0000_0001_0000_0010, 64, 0, 0x2A, 0x1, FAULT_NONE, 0, True, True)]
+    assert model.counters["desc_miss"] == 3
+    model.translate([request(VA_BASE, 64)])
+    assert model.counters["desc_miss"] == 3
+
+
 # ---------------------------------------------------------------- zero length and 64-bit limits
 
 @pytest.mark.parametrize("start, code", [
@@ -236,6 +256,45 @@ def test_physical_top_does_not_wrap(model, region):
 
     runs = model.translate([request(VA_BASE + (1 << 30) - 16, 32)])
     assert [(run.address, run.length) for run in runs] == [((1 << 64) - 16, 16), (0, 16)]
+
+
+@pytest.mark.parametrize("shift", [12, 21, 30])
+def test_physical_top_across_line_boundary(model, region, shift):
+    size = 1 << shift
+    space = region(shift=shift, length=16 << shift)
+    space.map(5, [(1 << 64) - 3 * size, (1 << 64) - 2 * size, (1 << 64) - size, 0, size])
+
+    runs = model.translate([request(VA_BASE + 8 * size - 0x40, 0x80)])
+    assert [(run.address, run.length, run.offset, run.pages) for run in runs] == [
+        ((1 << 64) - 0x40, 0x40, 0, 0),
+        (0, 0x40, 0x40, 0),
+    ]
+    assert [(run.first, run.last) for run in runs] == [(True, False), (False, True)]
+
+
+def test_eight_pages_end_at_physical_top(model, region):
+    space = region(length=16 * PAGE)
+    space.map_contiguous(8, 8, (1 << 64) - 8 * PAGE)
+
+    runs = model.translate([request(VA_BASE + 8 * PAGE + 0x123, 8 * PAGE - 0x123)])
+    assert runs == [Run((1 << 64) - 8 * PAGE + 0x123, 8 * PAGE - 0x123, 0, 0x2A, 0x1, FAULT_NONE, 7, True, True)]
+    assert runs[0].address + runs[0].length == 1 << 64
+
+
+# ---------------------------------------------------------------- counters
+
+def test_counters_wrap_without_status(model, region):
+    space = region()
+    space.map_contiguous(0, 8, 0x0000_0001_0000_0000)
+    for name in model.counters:
+        model.counters[name] = 0xFFFF_FFFF
+
+    model.translate([request(VA_BASE, 64)])
+    assert model.counters == {"requests": 0, "runs": 0, "desc_miss": 0, "line_miss": 0,
+                              "joins": 0xFFFF_FFFF, "faults": 0xFFFF_FFFF}
+    assert model.fault_status == 0
+    model.translate([request(VA_BASE, 64)])
+    assert model.counters["requests"] == 1
 
 
 # ---------------------------------------------------------------- against a direct walk
