@@ -21,6 +21,12 @@ source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
+# Paths after an SRAM read are designed to a 300 ps read, where the derated
+# typical view gives 240 ps (specification, section 10.2). The repairs here
+# see the read at 300 ps, so that sign-off shows 60 ps more on those paths.
+set sram_read_derate [expr {300.0 / 218.0}]
+set_timing_derate -late -cell_delay $sram_read_derate [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
 # -----------------------------------------------------------------------------
 # Net names
 # -----------------------------------------------------------------------------

@@ -21,6 +21,10 @@ source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
+# The 300 ps read of the ECO, so that no hold buffer takes the margin of a
+# path after an SRAM read
+set_timing_derate -late -cell_delay [expr {300.0 / 218.0}] [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
 # -----------------------------------------------------------------------------
 # Extracted parasitics
 # -----------------------------------------------------------------------------
