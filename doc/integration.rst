@@ -16,24 +16,30 @@ File                                Content
                                     platform's layer map
 ``warmouth_mtt.lef``                Abstract: bounding rectangle, pins and
                                     obstructions over the L on every layer
-                                    that the block uses (section 5)
+                                    that the block uses (section 6)
 ``warmouth_mtt_SS.lib``             Timing model at SS, 0.63 V, 100 C
 ``warmouth_mtt_TT.lib``             Timing model at TT, 0.7 V, 25 C
 ``warmouth_mtt_FF.lib``             Timing model at FF, 0.77 V, 0 C
 ``warmouth_mtt.v``                  Final netlist, without filler and tap
                                     cells
 ``warmouth_mtt.spef``               Parasitics of the routed block
-``warmouth_mtt_func.sdc``           Constraints of the functional mode
-``warmouth_mtt_shift.sdc``          Constraints of the scan shift mode
+``warmouth_mtt_func_SS.sdc`` and    Constraints of the functional mode, one
+the TT and FF files                 file for each corner (section 2.1)
+``warmouth_mtt_shift_SS.sdc`` and   Constraints of the scan shift mode, one
+the TT and FF files                 file for each corner
+``ir_map.png``, ``ir_map_VDD.csv``  Static drop at SS on the 40 um feed
+and ``ir_map_VSS.csv``              tiles, from the sign-off run (section 4)
 ``warmouth_mtt_pins.csv``           Pin order: name, direction, layer, centre
-                                    and side of every signal pin (section 6)
+                                    and side of every signal pin (section 7)
 ``warmouth_mtt_scan_chains.json``   The 16 scan chains: clock, ports and
                                     length
 ==================================  ==========================================
 
 The target fails if a view is missing or empty, if the model's SDC still
-holds ``set_driving_cell``, or if the SPEF names pins that the database
-lacks. The last two were seen to fail, on an SDC with the command indented
+holds ``set_driving_cell``, if a hand-off SDC still leans on the sign-off
+helper, or if the SPEF names pins that the database lacks. ``make views``
+then runs the view checks of sections 2, 6, 7 and 8 and their tests on bad
+inputs. The last two were seen to fail, on an SDC with the command indented
 and on the base variant's database, whose balance buffers share their nets'
 names. The SPEF is the flow's final extraction with the kit's RC rules. The macros
 have a typical-only timing view, so every figure that rests on an SRAM path
@@ -60,17 +66,18 @@ same side and applies no pessimism removal to it. The files hold no
 ``source``, and their clocks are propagated.
 
 The reference register moves from corner to corner, so the numbers differ.
-Its latencies, which are the same in both modes, are listed below.
+Its latencies on the final database (run clean4), which are the same in
+both modes, are listed below.
 
 ======  ==========  ===========================================  ========  =========
 Corner  Clock       Reference register clock pin                 Late, ps  Early, ps
 ======  ==========  ===========================================  ========  =========
-SS      clk_core    ``u_cdc/u_access_request_sync/stage1_reg``   364.29    313.78
-SS      clk_fabric  ``u_cdc/config_hold_line[12]_reg``           191.42    158.19
-TT      clk_core    ``u_slot_table/slot_line[565]_reg``          272.53    232.52
-TT      clk_fabric  ``u_ahb_regs/table_lo[17]_reg``              138.28    116.52
-FF      clk_core    ``u_slot_table/slot_seg[53]_reg``            221.05    189.34
-FF      clk_fabric  ``u_cdc/config_hold_line[13]_reg``           110.37     92.76
+SS      clk_core    ``u_cdc/cfg_table_line[34]_reg``             359.67    305.04
+SS      clk_fabric  ``u_ahb_regs/table_lo[19]_reg``              190.28    159.12
+TT      clk_core    ``u_slot_table/slot_seg[2872]_reg``          266.98    227.33
+TT      clk_fabric  ``u_cdc/config_hold_line[12]_reg``           139.10    115.80
+FF      clk_core    ``u_segmenter/seg[40]_reg``                  216.12    184.75
+FF      clk_fabric  ``u_ahb_regs/table_lo[26]_reg``              110.06     93.36
 ======  ==========  ===========================================  ========  =========
 
 The files are read in a plain OpenSTA session with the netlist, the SPEF,
@@ -82,23 +89,24 @@ kit's sequential Liberty must be read with the clock gates' fall condition
 removed, as ``checks/handoff/mend_icg_liberty.py`` does. Otherwise the
 ``when`` on the ``CLK`` to ``GCLK`` fall arc disables the rising arc of every
 gate that ``scan_en`` holds open, and in ``shift`` the registers behind those
-gates are not timed. With the kit's files unchanged, ``shift`` gives setup
+gates are not timed. With the kit's files unchanged, on the database of
+sign-off run 5, ``shift`` gives setup
 slacks 28.6, 19.7 and 13.5 ps and hold slacks 11.5, 4.0 and 0.6 ps above
 sign-off's at SS, TT and FF, and ``func`` is unchanged.
 
 ``make handoff-sdc-check`` compares the worst setup and hold slack of such a
-session with sign-off's, and fails beyond 1 ps. The results are listed
-below.
+session with sign-off's, and fails beyond 1 ps. The results on the final
+database (run clean4) are listed below.
 
 ======  ======  ===============  ================  ==============  ===============
 Mode    Corner  Setup, sign-off  Setup, hand-off   Hold, sign-off  Hold, hand-off
 ======  ======  ===============  ================  ==============  ===============
-func    SS      13.602           13.602            27.846          27.846
-func    TT      200.347          200.347           18.612          18.612
-func    FF      261.288          261.288           11.013          11.013
-shift   SS      1000.578         1000.578          27.846          27.846
-shift   TT      1059.470         1059.470          18.612          18.612
-shift   FF      1090.946         1090.946          11.013          11.013
+func    SS      38.926           38.926            30.303          30.303
+func    TT      192.894          192.894           20.085          20.085
+func    FF      257.317          257.317           9.240           9.240
+shift   SS      1000.393         1000.393          30.303          30.303
+shift   TT      1059.060         1059.060          20.085          20.085
+shift   FF      1090.439         1090.439          9.240           9.240
 ======  ======  ===============  ================  ==============  ===============
 
 The single ``warmouth_mtt.spef`` serves every corner. The kit has one set of
@@ -126,16 +134,17 @@ model carries no OCV derate, so both are timed without the
 and hold slack, the clock-to-output of each output and the setup and hold
 arc of each input. It fails beyond 23.5 ps, 2% of the ``clk_core`` period,
 which stays below the 35 ps setup uncertainty that every path carries. The
-worst differences (model minus layout) are listed below.
+worst differences (model minus layout) on the final database (run clean4)
+are listed below.
 
 =============================  ========  ========  ========
 Quantity                       SS, ps    TT, ps    FF, ps
 =============================  ========  ========  ========
-Setup slack                    +18.4     +14.7     +14.5
-Hold slack, inputs             +10.4     +6.5      +4.0
-Setup arc                      +7.2      -4.3      -3.8
-Hold arc                       -10.4     -6.5      -4.0
-Late clock-to-output           -18.4     -14.7     -14.5
+Setup slack                    +19.2     +16.2     +16.0
+Hold slack, inputs             +13.5     +9.1      +5.3
+Setup arc                      +9.8      +6.5      -3.0
+Hold arc                       -13.5     -9.1      -5.3
+Late clock-to-output           -19.2     -16.2     -16.0
 =============================  ========  ========  ========
 
 The check was seen to fail on an SS model whose ``req_valid`` setup arc was
@@ -144,24 +153,49 @@ made 50 ps longer.
 Three limits of the model are not held to the bound. The model has one
 clock-to-output table for each output, from the late paths, and uses it on
 the early side too. Hold at the outputs is therefore optimistic by up to
-349.6, 261.6 and 212.6 ps at SS, TT and FF, and must be checked on the
+353.0, 264.5 and 216.4 ps at SS, TT and FF, and must be checked on the
 netlist and SPEF with the SDC of section 2.1. The model also leaves out the
 5% derates. Against the derated sign-off timing its setup slack is
-optimistic by up to 48.3, 35.3 and 30.5 ps, and its input hold slack by up
-to 38.2, 25.5 and 18.8 ps, at SS, TT and FF. Finally ``rst_core_n``,
+optimistic by up to 48.2, 35.9 and 32.0 ps, and its input hold slack by up
+to 42.0, 30.0 and 22.1 ps, at SS, TT and FF. Finally ``rst_core_n``,
 ``rst_fabric_n`` and ``scan_en`` are bounded by ``set_max_delay
 -ignore_clock_latency``, which latency-inclusive arcs can't carry, so their
 differences are recorded only.
 
 The port budgets of the specification (section 10.3) hold at the boundary.
 The top level must meet the outside share of each budget, at every corner,
-with its own clock latency to the block's clock pins.
+with its own clock latency to the block's clock pins. The table below gives
+the outside and inside share of each port group. The inside share holds the
+block's clock latency to its port registers.
+
+=====================  ===============  ========  ========
+Interface              Ports            Outside   Inside
+=====================  ===============  ========  ========
+Request                ``req_*``        590 ps    551 ps
+Runs                   ``run_*``        530 ps    611 ps
+Host-read request      ``hrd_req_*``    470 ps    671 ps
+Host-read return       ``hrd_rsp_*``    640 ps    501 ps
+AHB                    ``ahb_*``        1000 ps   1465 ps
+=====================  ===============  ========  ========
 
 3. Clocks, resets and test
 ==========================
 
 ``clk_core`` and ``clk_fabric`` enter on the top edge and are asynchronous to
-each other. The top level needs no lockup latch and no constraint between
+each other. The mean clock arrival at each domain's registers, from the
+clock pin, is given below for the final database (run clean4 of ``runs/closure_ss.rst``). The
+hand-off SDC files count the port budgets from these arrivals.
+
+==============  ========  ========  ========
+Clock           SS        TT        FF
+==============  ========  ========  ========
+``clk_core``    332.4 ps  247.2 ps  200.4 ps
+``clk_fabric``  174.7 ps  127.4 ps  101.7 ps
+==============  ========  ========  ========
+
+The SRAM clock pins are clocked 50 ps ahead of the latest register branches
+and the return-bus port registers 40 ps ahead, within the window that
+sign-off allows port registers around the mean (5% of the period). The top level needs no lockup latch and no constraint between
 them beyond the block's own SDC. Both resets are active low and
 asynchronous at the pin, and each must last at least 20 ns (specification,
 section 6.4). When both are asserted together, the host-read fabric must be
@@ -182,13 +216,31 @@ array and holds no cell, wire or pin of this block. The run pins sit on both
 inner edges of the notch in the DMA engine's pin order.
 
 The supply pins are the M7 straps. The top level must feed one VDD and one
-VSS point in every 40 by 40 µm tile of the grid, at the points listed in
-``signoff/power_sources.toml``, which ``make power-sources`` writes from the
-routed database. The block's static IR drop is measured from those points,
-so the top level's own drop to them comes on top of it. ``make ir-map``
-draws the drop across the block from the sign-off run.
+VSS point in every 40 by 40 µm tile of the grid that holds a strap of the
+rail, at the points listed in ``signoff/power_sources.toml``, which
+``make power-sources`` writes from the routed database (25 VDD and 21 VSS
+points). A VDD strap 3 µm inside the right edge gives the partial column of
+tiles at x = 240 µm its own VDD point.
 
-5. Abstract and notch
+The block's static drop is judged at SS (0.63 V, 100 C) from those points
+and must stay within 3% of the supply, 18.9 mV, on each rail. The final
+database (run clean4) reads 15.3 mV (2.43%) on VDD and 15.9 mV (2.52%) on
+VSS, both at the line banks. The top level's own drop to the feed points
+comes on top of the block's, so the chip's budget must hold both, and the
+block leaves the difference to 18.9 mV unused. ``ir_map.png`` shows the
+drop in each tile.
+
+5. SRAM timing view
+===================
+
+The SRAMs have one timing view, at 0.7 V and 25 C, derated by 10% in the
+SDC. Every figure that rests on an SRAM arc is therefore an estimate: setup
+and hold at the SRAM pins, the paths after a read, the SRAM rows of the
+timing models and the SRAM power in the drop. The ECO designs every path
+after a read to a 300 ps read, so that those paths show at least 60 ps of
+setup slack against the derated view (specification, section 10.2).
+
+6. Abstract and notch
 =====================
 
 The abstract is a cover abstract. Its ``SIZE`` is the bounding rectangle of
@@ -238,7 +290,7 @@ layer of its own (26/0), both over the notch, so ``checks/views/outline_gds.py``
 cuts those two shapes to the L when the views are written. It changes no
 drawn layer.
 
-5.1 Notch checks
+6.1 Notch checks
 ----------------
 
 The checks below read the views in ``build/views``, the final DEF and the
@@ -253,9 +305,9 @@ Target                Reads                             Fails when
                                                         notch, or an obstruction
                                                         layer leaves part of the
                                                         L open
-``pin-order-view``    Pin-order view, abstract, run     See section 6
+``pin-order-view``    Pin-order view, abstract, run     See section 7
                       pin order
-``platform-layers``   Seven-layer platform, kit         See section 7
+``platform-layers``   Seven-layer platform, kit         See section 8
 ====================  ================================  ==========================
 
 In the GDS every layer and datatype is searched through the whole hierarchy,
@@ -268,7 +320,7 @@ box added there, the DEF with one cell moved there, the pin-order view with
 two run pins swapped, and the platform with the kit's M8 put back or with
 another M4 pitch. Each was seen to fail with its expected message.
 
-6. Pin order
+7. Pin order
 ============
 
 ``warmouth_mtt_pins.csv`` lists every signal pin shape with its name,
@@ -300,7 +352,7 @@ the pins of that file in its order, each centre lies on its notch edge, each
 pin lies further from the notch corner than the one before, and every signal
 pin of the abstract is listed.
 
-7. Seven-layer technology script
+8. Seven-layer technology script
 ================================
 
 ``flow/platform/derive_platform.py`` derives the seven-layer platform from the

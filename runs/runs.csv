@@ -16,3 +16,6 @@ eco5,2f3d524,eco 6_final (leaf move; sign-off run 3),20.2,0.0,,-0.3,0,0,6912,eco
 clean2_eco6,2f3d524,eco 6_final (make signoff from a clean checkout of 0bd85ee; ECO 6),26.5,0.0,,10.6,0,0,7371,eco_clock_leaves.rst
 eco7,2f3d524,eco 6_final (far clock loads split; sign-off run 5: SIGNOFF PASS),13.6,0.0,,11.0,0,0,7390,eco_clock_leaves.rst
 clean2_rerun,2f3d524,eco 6_final (make signoff after a pull of 9f95288 into clean2; ECO 7: SIGNOFF PASS),13.6,0.0,,11.0,0,0,7390,eco_clock_leaves.rst
+ecotrial_cts_early,2f3d524,4_1_cts (run-2 placement; SRAM and return-bus branches early; HB cells),,,,,,,,closure_ss.rst
+clean3,2f3d524,eco 6_final (make signoff from a clean checkout of 9805e27; sign-off failed only record),41.7,0.0,,10.9,0,0,7194,closure_ss.rst
+clean4,2f3d524,eco 6_final (clean3's base; ECO with 300 ps reads and hold pass on the extraction; fc71b43; signoff --record: SIGNOFF PASS),38.9,0.0,,9.2,0,0,6598,closure_ss.rst

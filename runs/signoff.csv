@@ -4,16 +4,16 @@ warmouth_mtt,bench_hit_latency_cycles,10
 warmouth_mtt,bench_hit_request_rate,1
 warmouth_mtt,bench_hit_run_rate,1
 warmouth_mtt,bench_line_cross_request_rate,0.3377
-warmouth_mtt,cell_area_um2,7390.12
+warmouth_mtt,cell_area_um2,6598.08
 warmouth_mtt,core_area_um2,37053.1
 warmouth_mtt,die_area_um2,37945.6
 warmouth_mtt,excepted_endpoints,17348
 warmouth_mtt,exceptions,16
-warmouth_mtt,hold_slack_ns,0.011013
+warmouth_mtt,hold_slack_ns,0.00924
 warmouth_mtt,max_delays_ns,1.176
 warmouth_mtt,period_ns,1.176
-warmouth_mtt,power_mw,33.6974
-warmouth_mtt,setup_slack_ns,0.013602
+warmouth_mtt,power_mw,33.0318
+warmouth_mtt,setup_slack_ns,0.038926
 warmouth_mtt,synth_cells,39895
 warmouth_mtt,timed_endpoints,42647
-warmouth_mtt,wire_length_um,532037
+warmouth_mtt,wire_length_um,491229
