@@ -176,6 +176,12 @@ sign-off with ``--record``, which read **SIGNOFF PASS** (29 checks passed;
 ``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable, and
 ``record`` not applicable while recording) and renewed ``runs/signoff.csv``.
 Every own check of ``make final-checks`` and every view check passed.
+After the renewed record was committed (5d25758, release 1.0), a pull into
+the same checkout and ``make signoff`` found the ECO standing and returned 0
+in 28 minutes, its sign-off run at SIGNOFF PASS with 30 checks, ``record``
+included. ``signoff run signoff/warmouth_mtt.toml --release`` on the same
+database read "SIGNOFF PASS warmouth_mtt: 30 passed; not applicable: frozen,
+antenna, levels, faults".
 
 Figures
 -------

@@ -12,13 +12,14 @@ M1 to M7, with seven SRAMs (six `fakeram_256x128`, one `fakeram_256x64`).
 
 ![Final layout: SRAMs, cell density, the notch and the M7 supply straps](runs/layout.png)
 
-Release 1.0 is the commit that carries this README. Its final database
-was built by `make signoff` from a clean checkout (runs clean3 and clean4
-below), and the whole sign-off run of that database reads **SIGNOFF PASS**
-in both modes at SS, TT and FF. The release run of the same database,
-`signoff run signoff/warmouth_mtt.toml --release`, is recorded below once it has run. Every own
-check of the final layout and every check of the hand-off views passes. No
-row stands in `signoff/pending`. The RTL is frozen at 2f3d524.
+Release 1.0 is commit 5d25758 (tag `v1.0`). Its final database was built
+by `make signoff` from a clean checkout (runs clean3 and clean4 below). At
+5d25758, `make signoff` in that checkout returned 0 with its sign-off run at
+**SIGNOFF PASS** (30 checks passed, `record` included) and every own check
+and view check passing, and the release run of the same database,
+`signoff run signoff/warmouth_mtt.toml --release`, read "SIGNOFF PASS
+warmouth_mtt: 30 passed; not applicable: frozen, antenna, levels, faults".
+No row stands in `signoff/pending`. The RTL is frozen at 2f3d524.
 
 ## Targets and measured results
 
