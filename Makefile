@@ -91,14 +91,17 @@ signoff:
 		build/views/ || status=1; \
 	exit $$status
 
-# GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of both modes and
-# the pin order of the routed block, in build/views
+# GDS, LEF, late and early Liberty and SDC of both modes at SS, TT and FF,
+# netlist, SPEF and the pin order of the routed block, in build/views, with
+# their checks and two records: clock tree slew and the Liberty views away
+# from the hand-off conditions
 views:
 	$(MAKE) -C flow views THREADS=$(THREADS)
 	$(MAKE) view-checks
 	$(MAKE) test-view-checks
 	$(MAKE) handoff-sdc-check model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
 	$(MAKE) test-handoff-sdc-check test-model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
+	$(MAKE) clock-slew model-offpoint HANDOFF_SDC_DIR=$(CURDIR)/build/views
 
 FINAL_NETLIST := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.v
 FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json

@@ -120,41 +120,34 @@ eco: finish
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# The routed block as the chip integrates it: GDS, abstract LEF, a Liberty
-# timing model for each corner, netlist, SPEF, the SDC of each mode, the pin
-# order and the scan chains. Each Liberty view is written in an OpenROAD
-# session that loads its corner alone (see scripts/views.tcl), from the
-# functional SDC without its set_driving_cell line.
+# The routed block as the chip integrates it: GDS, abstract LEF, netlist,
+# SPEF, the SDC of each mode and corner, a late and an early Liberty view of
+# each mode and corner, the pin order and the scan chains. The Liberty views
+# come from plain OpenSTA sessions, each loading one corner alone, since with
+# several loaded the fast view would get the slow clock-to-output.
 VIEWS_VARIANT ?= eco
 VIEWS         := $(PROJECT_DIR)/build/views
 VIEWS_RESULTS  = $(BUILD)/results/asap7/warmouth_mtt/$(VIEWS_VARIANT)
-VIEWS_RUN      = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) VIEWS_DIR=$(VIEWS) \
-	VIEWS_SDC=$(VIEWS)/timing_model.sdc run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl
+VIEWS_CASES    = $(foreach m,func shift,$(foreach c,SS TT FF,$(m)_$(c)))
 VIEWS_FILES    = warmouth_mtt.gds warmouth_mtt.lef warmouth_mtt.v warmouth_mtt.spef \
-	warmouth_mtt_SS.lib warmouth_mtt_TT.lib warmouth_mtt_FF.lib \
-	$(foreach m,func shift,$(foreach c,SS TT FF,warmouth_mtt_$(m)_$(c).sdc)) warmouth_mtt_pins.csv \
-	warmouth_mtt_scan_chains.json
+	$(foreach case,$(VIEWS_CASES),warmouth_mtt_$(case).sdc warmouth_mtt_$(case)_late.lib warmouth_mtt_$(case)_early.lib) \
+	warmouth_mtt_pins.csv warmouth_mtt_scan_chains.json
 
 views: platform
 	@test -e $(VIEWS_RESULTS)/6_final.odb || { echo "views: $(VIEWS_RESULTS)/6_final.odb is missing"; exit 1; }
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/func.sdc > $(VIEWS)/timing_model.sdc
-	@! grep -q 'set_driving_cell' $(VIEWS)/timing_model.sdc || { echo "views: set_driving_cell is left in the model's SDC"; exit 1; }
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_SS CORNERS=SS VIEWS_LEF=1 \
-		SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_TT CORNERS=TT \
-		TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_FF CORNERS=FF \
-		FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	$(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) VIEWS_DIR=$(VIEWS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl \
+		RUN_LOG_NAME_STEM=7_views
 	$(PYTHON_EXE) $(PROJECT_DIR)/checks/views/outline_gds.py $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/warmouth_mtt.gds \
 		--notch "$$(sed -n 's/^export NOTCH_AREA *= *//p' settings/floorplan.mk)" \
 		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS)/warmouth_mtt.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/warmouth_mtt.spef
 	$(MAKE) -C $(PROJECT_DIR) handoff-sdc HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS)
+	$(MAKE) -C $(PROJECT_DIR) handoff-models HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS)
 	cp $(RESULTS)/scan_chains.json $(VIEWS)/warmouth_mtt_scan_chains.json
-	@! grep -h 'STA-1652' $(BUILD)/logs/asap7/warmouth_mtt/$(VIEWS_VARIANT)/7_views_*.log | head -3 | grep . \
-		|| { echo "views: the SPEF names pins that the database lacks"; exit 1; }
+	@! grep -hE '(STA-|Warning )1652' $(PROJECT_DIR)/build/views_timing/model/fit_*/*.log | head -3 | grep . \
+		|| { echo "views: the SPEF names pins that the netlist lacks"; exit 1; }
 	@for file in $(VIEWS_FILES); do \
 		test -s $(VIEWS)/$$file || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # edit_model_arc.py
-# Timing model with one setup arc moved, as a bad input
+# Timing view with one pin's arcs moved, as a bad input
 # =============================================================================
 
 import argparse
@@ -9,25 +9,48 @@ import pathlib
 import re
 import sys
 
+TABLES = {
+    "setup_rising": ("rise_constraint", "fall_constraint"),
+    "hold_rising": ("rise_constraint", "fall_constraint"),
+    "rising_edge": ("cell_rise", "cell_fall"),
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty", type=pathlib.Path)
-    parser.add_argument("--pin", default="req_valid")
-    parser.add_argument("--ps", type=float, default=50.0)
+    parser.add_argument("--pin", required=True)
+    parser.add_argument("--type", choices=sorted(TABLES), required=True, help="timing_type of the arc")
+    parser.add_argument("--ps", type=float, required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
     text = args.liberty.read_text()
-    pattern = re.compile(rf'(pin\("{re.escape(args.pin)}"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) {{\s*values\(")([-0-9.]+)', re.S)
-    match = pattern.search(text)
-    if not match:
-        sys.exit(f"edit_model_arc: {args.liberty} has no setup arc on {args.pin}")
-    value = float(match.group(2)) + args.ps
-    text = text[:match.start(2)] + f"{value:.5f}" + text[match.end(2):]
+    pin = re.search(rf'\n(\s*)pin\("{re.escape(args.pin)}"\) {{\n', text)
+    if not pin:
+        sys.exit(f"edit_model_arc: {args.liberty} has no pin {args.pin}")
+    end = text.index(f"\n{pin.group(1)}}}\n", pin.end())
+    body = text[pin.end():end]
+
+    # Every value of the pin's tables of that arc type
+    edited = 0
+    pieces = re.split(r"(\n\s*timing\(\) \{\n)", body)
+    for index in range(2, len(pieces), 2):
+        if f"timing_type : {args.type};" not in pieces[index]:
+            continue
+        for table in TABLES[args.type]:
+            def shift(match):
+                values = ",".join(f"{float(value) + args.ps:.5f}" for value in match.group(2).split(","))
+                return match.group(1) + values + match.group(3)
+            pieces[index], count = re.subn(rf'({table}\([^)]*\) {{\n(?:.*\n)*?\s*values\(")([^"]*)(")',
+                                           shift, pieces[index])
+            edited += count
+    if not edited:
+        sys.exit(f"edit_model_arc: {args.pin} has no {args.type} table in {args.liberty}")
+
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text(text)
-    print(f"edit_model_arc: {args.pin} setup rise {match.group(2)} -> {value:.5f} in {args.out}")
+    args.out.write_text(text[:pin.end()] + "".join(pieces) + text[end:])
+    print(f"edit_model_arc: {args.pin} {args.type}: {edited} tables {args.ps:+.1f} ps in {args.out}")
 
 
 if __name__ == "__main__":

@@ -20,12 +20,6 @@ HANDOFF_CORNERS := SS TT FF
 KIT_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MENDED_LIB_DIR  := $(HANDOFF_BUILD)/liberty
 
-# 2% of the 1176 ps clk_core period
-MODEL_BOUND_PS  := 23.5
-# Inputs bounded by set_max_delay -ignore_clock_latency, which the model's
-# latency-inclusive arcs can't carry
-MODEL_EXCLUDED  := rst_core_n rst_fabric_n scan_en
-
 HANDOFF_OPENROAD := openroad -no_splash -no_init -threads 2 -exit
 HANDOFF_STA      := sta -no_init -no_splash -exit
 
@@ -39,7 +33,7 @@ handoff_libs = $(foreach vt,RVT LVT SLVT,\
 	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
 	$(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: handoff-liberty handoff-sdc handoff-sdc-check model-check test-handoff-sdc-check test-model-check
+.PHONY: handoff-liberty handoff-sdc handoff-sdc-check test-handoff-sdc-check test-model-check
 
 # -----------------------------------------------------------------------------
 # Mended sequential Liberty
@@ -87,41 +81,107 @@ handoff-sdc-check: handoff-liberty
 		--bound 1 --report $(HANDOFF_BUILD)/plain/compare.rpt
 
 # -----------------------------------------------------------------------------
-# Timing model against the routed block
+# Timing views
 # -----------------------------------------------------------------------------
 
-# The model leaves out the OCV derates, so it is held to the block timed
-# without them. The gap to the derated sign-off timing is recorded beside it.
-MODEL_DIR ?= $(HANDOFF_BUILD)/model
-MODEL_LIB ?= $(HANDOFF_VIEWS)/warmouth_mtt_$$corner.lib
+# A late and an early library for each mode and corner. write_timing_model
+# gives the ports, the load tables and the arcs, without the derates and
+# with no early clock-to-output. Each arc then moves by what that skeleton
+# gives over the routed block's derated flat timing at the hand-off
+# conditions, plus a guard of half a picosecond, so that no port is
+# optimistic after the values are rounded.
+MODEL_CASES    ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+MODEL_BUILD    ?= $(HANDOFF_BUILD)/model
+MODEL_VIEWS    ?= $(HANDOFF_VIEWS)
+MODEL_WRAPPER   = $(MODEL_BUILD)/warmouth_mtt_wrapper.v
+MODEL_GUARD_PS := 0.5
+MODEL_JOBS     ?= 3
 
-model-check: handoff-liberty
-	mkdir -p $(MODEL_DIR)
-	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_wrapper.py $(HANDOFF_NETLIST) --out $(MODEL_DIR)/warmouth_mtt_wrapper.v
+# Inputs that reach both clocks through set_max_delay -ignore_clock_latency.
+# Their arcs are fitted and checked for each clock apart.
+MODEL_SPLIT    := rst_core_n rst_fabric_n scan_en
+
+# The block as one cell of its library, with its own derates
+model_sta = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(MODEL_WRAPPER) \
+	HANDOFF_TOP=warmouth_mtt_wrapper HANDOFF_UNDERATED=u_block HANDOFF_SPLIT_PORTS="$(MODEL_SPLIT)" \
+	HANDOFF_MODEL_LATE=$(3) HANDOFF_MODEL_EARLY=$(4) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/warmouth_mtt_$(1).sdc \
+	HANDOFF_RESULT=$(5) $(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(5:.tsv=.log) 2>&1 \
+	|| { tail -5 $(5:.tsv=.log); exit 1; }
+
+# The routed block, flat, with the hand-off SDC and its derates
+layout_sta = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	HANDOFF_TOP=warmouth_mtt HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SPLIT_PORTS="$(MODEL_SPLIT)" \
+	HANDOFF_SDC=$(HANDOFF_SDC_DIR)/warmouth_mtt_$(1).sdc HANDOFF_RESULT=$(3) \
+	$(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(3:.tsv=.log) 2>&1 || { tail -5 $(3:.tsv=.log); exit 1; }
+
+case_mode   = $(word 1,$(subst _, ,$(1)))
+case_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: model-wrapper handoff-models model-check clock-slew model-offpoint
+
+model-wrapper:
+	mkdir -p $(MODEL_BUILD)
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_wrapper.py $(HANDOFF_NETLIST) --out $(MODEL_WRAPPER)
+
+handoff-models: handoff-liberty model-wrapper
+	$(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk -j $(MODEL_JOBS) \
+		$(addprefix model-view-,$(MODEL_CASES)) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+		HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_BUILD=$(HANDOFF_BUILD) MODEL_BUILD=$(MODEL_BUILD)
+	@echo "handoff-models: $$(ls $(HANDOFF_VIEWS)/warmouth_mtt_*_*_late.lib | wc -l) late and $$(ls $(HANDOFF_VIEWS)/warmouth_mtt_*_*_early.lib | wc -l) early views in $(HANDOFF_VIEWS)"
+
+model-view-%:
+	@test -s $(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc || { echo "model-view: no SDC for $*"; exit 1; }
+	mkdir -p $(MODEL_BUILD)/fit_$*
+	grep -v '^\s*set_driving_cell' $(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc > $(MODEL_BUILD)/fit_$*/skeleton.sdc
+	@! grep -q 'set_driving_cell' $(MODEL_BUILD)/fit_$*/skeleton.sdc || { echo "model-view: set_driving_cell is left in $*"; exit 1; }
+	HANDOFF_LIBS="$(strip $(call handoff_libs,$(call case_corner,$*)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(MODEL_BUILD)/fit_$*/skeleton.sdc \
+		HANDOFF_NAME=warmouth_mtt_$*_skeleton HANDOFF_OUT=$(MODEL_BUILD)/fit_$*/skeleton.lib \
+		$(HANDOFF_STA) $(HANDOFF_CHECKS)/timing_model.tcl > $(MODEL_BUILD)/fit_$*/skeleton.log 2>&1 \
+		|| { tail -5 $(MODEL_BUILD)/fit_$*/skeleton.log; exit 1; }
+	$(call layout_sta,$*,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout.tsv)
+	$(call model_sta,$*,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/model.tsv)
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_liberty.py --skeleton $(MODEL_BUILD)/fit_$*/skeleton.lib \
+		--layout $(MODEL_BUILD)/fit_$*/layout.tsv --model $(MODEL_BUILD)/fit_$*/model.tsv \
+		--name warmouth_mtt_$* --guard $(MODEL_GUARD_PS) --split $(MODEL_SPLIT) \
+		--late $(HANDOFF_VIEWS)/warmouth_mtt_$*_late.lib --early $(HANDOFF_VIEWS)/warmouth_mtt_$*_early.lib \
+		> $(MODEL_BUILD)/fit_$*/fit.log || { cat $(MODEL_BUILD)/fit_$*/fit.log; exit 1; }
+	@head -1 $(MODEL_BUILD)/fit_$*/fit.log
+
+# -----------------------------------------------------------------------------
+# Timing views against the routed block
+# -----------------------------------------------------------------------------
+
+# Both views of each mode and corner, read as the block's cell, against the
+# routed block's derated flat timing, at every port and edge, on both sides.
+# Optimism up to 1 ps is rounding. Pessimism is bounded by 2% of the clk_core
+# period.
+MODEL_OPTIMISM_PS := 1
+MODEL_BOUND_PS    := 23.5
+
+model-check: handoff-liberty model-wrapper
+	@rm -f $(MODEL_BUILD)/compare_*.rpt
 	@status=0; \
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	corner=$(corner); \
-	grep -v '^set_timing_derate' $(HANDOFF_SDC_DIR)/warmouth_mtt_func_$(corner).sdc > $(MODEL_DIR)/underated_func_$(corner).sdc; \
-	! grep -q 'set_timing_derate' $(MODEL_DIR)/underated_func_$(corner).sdc || exit 1; \
-	HANDOFF_LIBS="$(strip $(call handoff_libs,$(corner))) $(MODEL_LIB)" \
-		HANDOFF_NETLIST=$(MODEL_DIR)/warmouth_mtt_wrapper.v HANDOFF_TOP=warmouth_mtt_wrapper \
-		HANDOFF_SDC=$(MODEL_DIR)/underated_func_$(corner).sdc HANDOFF_RESULT=$(MODEL_DIR)/model_$(corner).tsv \
-		$(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(MODEL_DIR)/model_$(corner).log 2>&1 || exit 1; \
-	for timing in underated derated; do \
-		sdc=$(MODEL_DIR)/underated_func_$(corner).sdc; \
-		[ $$timing = derated ] && sdc=$(HANDOFF_SDC_DIR)/warmouth_mtt_func_$(corner).sdc; \
-		HANDOFF_LIBS="$(strip $(call handoff_libs,$(corner)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
-			HANDOFF_TOP=warmouth_mtt HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$$sdc \
-			HANDOFF_RESULT=$(MODEL_DIR)/layout_$${timing}_$(corner).tsv \
-			$(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(MODEL_DIR)/layout_$${timing}_$(corner).log 2>&1 || exit 1; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk -k -j $(MODEL_JOBS) \
+		$(addprefix model-check-,$(MODEL_CASES)) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) MODEL_VIEWS=$(MODEL_VIEWS) \
+		HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_BUILD=$(HANDOFF_BUILD) MODEL_BUILD=$(MODEL_BUILD) || status=1; \
+	for case in $(MODEL_CASES); do \
+		test -s $(MODEL_BUILD)/compare_$$case.rpt || { echo "model-check: $$case was not compared"; status=1; continue; }; \
+		sed -n '1,/^$$/p' $(MODEL_BUILD)/compare_$$case.rpt | grep -v '^$$'; \
 	done; \
-	$(PYTHON_EXE) $(HANDOFF_CHECKS)/compare_ports.py --corner $(corner) --bound $(MODEL_BOUND_PS) \
-		--layout $(MODEL_DIR)/layout_underated_$(corner).tsv --model $(MODEL_DIR)/model_$(corner).tsv \
-		--exclude $(MODEL_EXCLUDED) --report $(MODEL_DIR)/compare_$(corner).rpt || status=1; \
-	$(PYTHON_EXE) $(HANDOFF_CHECKS)/compare_ports.py --corner $(corner) --bound $(MODEL_BOUND_PS) --record \
-		--layout $(MODEL_DIR)/layout_derated_$(corner).tsv --model $(MODEL_DIR)/model_$(corner).tsv \
-		--exclude $(MODEL_EXCLUDED) --report $(MODEL_DIR)/ocv_gap_$(corner).rpt || status=1; \
-	) exit $$status
+	[ $$status = 0 ] && echo "model-check: $(words $(MODEL_CASES)) modes and corners within the bounds"; \
+	exit $$status
+
+model-check-%:
+	mkdir -p $(MODEL_BUILD)/check_$*
+	@for side in late early; do \
+		test -s $(MODEL_VIEWS)/warmouth_mtt_$*_$$side.lib || { echo "model-check: no $$side view for $*"; exit 1; }; \
+	done
+	$(call layout_sta,$*,$(call case_corner,$*),$(MODEL_BUILD)/check_$*/layout.tsv)
+	$(call model_sta,$*,$(call case_corner,$*),$(MODEL_VIEWS)/warmouth_mtt_$*_late.lib,$(MODEL_VIEWS)/warmouth_mtt_$*_early.lib,$(MODEL_BUILD)/check_$*/model.tsv)
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/compare_ports.py --case "$(call case_mode,$*) $(call case_corner,$*)" \
+		--layout $(MODEL_BUILD)/check_$*/layout.tsv --model $(MODEL_BUILD)/check_$*/model.tsv \
+		--optimism $(MODEL_OPTIMISM_PS) --pessimism $(MODEL_BOUND_PS) --report $(MODEL_BUILD)/compare_$*.rpt > /dev/null
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs, each of which must fail
@@ -143,14 +203,81 @@ test-handoff-sdc-check:
 	@grep -q '^FAIL func SS setup' $(HANDOFF_BUILD)/tests/plain/compare.rpt
 	@echo "test-handoff-sdc-check: the SDC with 2 ps more uncertainty was rejected"
 
-# The SS model with the req_valid setup arc 50 ps longer
+# The func SS views, once with req_ready's early clock-to-output 20 ps longer
+# and once with req_valid's setup arc 30 ps longer
 test-model-check:
-	mkdir -p $(HANDOFF_BUILD)/tests/model
-	$(PYTHON_EXE) $(HANDOFF_CHECKS)/edit_model_arc.py $(HANDOFF_VIEWS)/warmouth_mtt_SS.lib --pin req_valid --ps 50 \
-		--out $(HANDOFF_BUILD)/tests/model/warmouth_mtt_SS.lib
-	@if $(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk model-check HANDOFF_CORNERS=SS MODEL_DIR=$(HANDOFF_BUILD)/tests/model \
-		MODEL_LIB=$(HANDOFF_BUILD)/tests/model/warmouth_mtt_SS.lib > $(HANDOFF_BUILD)/tests/model_check.log 2>&1; then \
-		echo "test-model-check: the model with an edited arc passed"; exit 1; \
-	fi
-	@grep -q '^FAIL req_valid setup' $(HANDOFF_BUILD)/tests/model/compare_SS.rpt
-	@echo "test-model-check: the model with an edited arc was rejected"
+	rm -rf $(HANDOFF_BUILD)/tests/model && mkdir -p $(HANDOFF_BUILD)/tests/model
+	@for test in optimistic pessimistic; do \
+		mkdir -p $(HANDOFF_BUILD)/tests/model/$$test; \
+		cp $(HANDOFF_VIEWS)/warmouth_mtt_func_SS_late.lib $(HANDOFF_VIEWS)/warmouth_mtt_func_SS_early.lib \
+			$(HANDOFF_BUILD)/tests/model/$$test/ || exit 1; \
+	done
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/edit_model_arc.py $(HANDOFF_VIEWS)/warmouth_mtt_func_SS_early.lib \
+		--pin req_ready --type rising_edge --ps 20 --out $(HANDOFF_BUILD)/tests/model/optimistic/warmouth_mtt_func_SS_early.lib
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/edit_model_arc.py $(HANDOFF_VIEWS)/warmouth_mtt_func_SS_late.lib \
+		--pin req_valid --type setup_rising --ps 30 --out $(HANDOFF_BUILD)/tests/model/pessimistic/warmouth_mtt_func_SS_late.lib
+	@for test in optimistic pessimistic; do \
+		if $(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk model-check MODEL_CASES=func_SS \
+			MODEL_VIEWS=$(HANDOFF_BUILD)/tests/model/$$test MODEL_BUILD=$(HANDOFF_BUILD)/tests/model/$$test/check \
+			HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_BUILD=$(HANDOFF_BUILD) \
+			> $(HANDOFF_BUILD)/tests/model/$$test.log 2>&1; then \
+			echo "test-model-check: the $$test views passed"; exit 1; \
+		fi; \
+	done
+	@grep -q '^FAIL req_ready \* rise early clock-to-output: optimistic by 19\.' \
+		$(HANDOFF_BUILD)/tests/model/optimistic/check/compare_func_SS.rpt
+	@grep -q '^FAIL req_valid \* rise input setup: pessimistic by 30\.' \
+		$(HANDOFF_BUILD)/tests/model/pessimistic/check/compare_func_SS.rpt
+	@echo "test-model-check: the optimistic and the pessimistic views were rejected"
+
+# -----------------------------------------------------------------------------
+# Clock tree slew at every corner
+# -----------------------------------------------------------------------------
+
+# A record for the integration notes, since sign-off judges the tree's slew
+# at TT alone. Worst slew by kind of pin, each mode and corner in a session
+# of its own.
+CLOCK_SLEW_DIR ?= $(HANDOFF_BUILD)/clock_slew
+
+clock-slew: handoff-liberty
+	mkdir -p $(CLOCK_SLEW_DIR)
+	@$(foreach case,$(MODEL_CASES),\
+		HANDOFF_LIBS="$(strip $(call handoff_libs,$(call case_corner,$(case))))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/warmouth_mtt_$(case).sdc \
+		HANDOFF_RESULT=$(CLOCK_SLEW_DIR)/$(case).tsv \
+		$(HANDOFF_STA) $(HANDOFF_CHECKS)/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$(case).log 2>&1 \
+		|| { tail -5 $(CLOCK_SLEW_DIR)/$(case).log; exit 1; };)
+	@for case in $(MODEL_CASES); do \
+		sed "1d; s/^/$$case\t/" $(CLOCK_SLEW_DIR)/$$case.tsv; \
+	done | tee $(CLOCK_SLEW_DIR)/clock_slew.tsv
+
+# -----------------------------------------------------------------------------
+# Timing views away from the hand-off conditions
+# -----------------------------------------------------------------------------
+
+# The views are fitted at the SDC's BUFx4 driver and 10 fF load. This record
+# times them against the layout with a weaker driver and twice the load, and
+# with a strong driver and a light load. It is not held to the bounds.
+OFFPOINT_DIR ?= $(HANDOFF_BUILD)/offpoint
+
+model-offpoint:
+	rm -rf $(OFFPOINT_DIR) && mkdir -p $(OFFPOINT_DIR)
+	@for point in BUFx2_20 BUFx12f_2; do \
+		cell=$${point%_*}; load=$${point#*_}; \
+		mkdir -p $(OFFPOINT_DIR)/$$point/sdc; \
+		for case in func_SS func_FF; do \
+			sed -e "s/-lib_cell BUFx4_ASAP7_75t_R /-lib_cell $${cell}_ASAP7_75t_R /" -e "s/^set_load 10 /set_load $$load /" \
+				$(HANDOFF_SDC_DIR)/warmouth_mtt_$$case.sdc > $(OFFPOINT_DIR)/$$point/sdc/warmouth_mtt_$$case.sdc; \
+			grep -q "lib_cell $${cell}_ASAP7_75t_R " $(OFFPOINT_DIR)/$$point/sdc/warmouth_mtt_$$case.sdc \
+				&& grep -q "^set_load $$load " $(OFFPOINT_DIR)/$$point/sdc/warmouth_mtt_$$case.sdc \
+				|| { echo "model-offpoint: the SDC of $$case was not changed"; exit 1; }; \
+		done; \
+		$(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk model-check MODEL_CASES="func_SS func_FF" \
+			HANDOFF_SDC_DIR=$(OFFPOINT_DIR)/$$point/sdc MODEL_BUILD=$(OFFPOINT_DIR)/$$point \
+			HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_BUILD=$(HANDOFF_BUILD) > $(OFFPOINT_DIR)/$$point.log 2>&1; \
+		for case in func_SS func_FF; do \
+			test -s $(OFFPOINT_DIR)/$$point/compare_$$case.rpt || { echo "model-offpoint: $$point $$case was not compared"; exit 1; }; \
+			echo "$$point:"; sed -n '1,/^$$/p' $(OFFPOINT_DIR)/$$point/compare_$$case.rpt | grep -v '^FAIL\|^$$'; \
+		done; \
+	done > $(OFFPOINT_DIR)/offpoint.txt; \
+	status=$$?; cat $(OFFPOINT_DIR)/offpoint.txt; exit $$status

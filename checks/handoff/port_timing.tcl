@@ -9,6 +9,13 @@ foreach name {HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_TOP HANDOFF_SDC HANDOFF_RESUL
   }
 }
 
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -17,13 +24,36 @@ suppress_msg 1212
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
+
+# A block's model comes as a late and an early library of one cell.
+set model_late  [env_list HANDOFF_MODEL_LATE]
+set model_early [env_list HANDOFF_MODEL_EARLY]
+if {($model_late eq "") != ($model_early eq "")} {
+  error "port_timing: a model needs both its late and its early library"
+}
+if {$model_late ne ""} {
+  read_liberty -max $model_late
+  read_liberty -min $model_early
+}
+
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_TOP)
-# The model's wrapper has no parasitics.
-if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+if {[env_list HANDOFF_SPEF] ne ""} {
   read_spef $::env(HANDOFF_SPEF)
 }
 read_sdc $::env(HANDOFF_SDC)
+
+# The block's derates are inside its model, so its own arcs are not derated
+# again. The ports' driving cells keep the SDC's derates, as in the layout.
+foreach instance [env_list HANDOFF_UNDERATED] {
+  set cells [get_cells $instance]
+  if {![llength $cells]} {
+    error "port_timing: no instance $instance to exempt from the derates"
+  }
+  set_timing_derate -cell_delay -early 1.0 $cells
+  set_timing_derate -cell_delay -late 1.0 $cells
+}
+
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
@@ -31,18 +61,16 @@ sta::set_gated_clk_checks_enabled 1
 # Ports
 # -----------------------------------------------------------------------------
 
-proc arrival {pin side} {
+proc arrival {pin edge side} {
   set found {}
   foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set paths [$vertex path_iterator $edge $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[string match "*(clock *" [$path tag]]} continue
-        lappend found [$path arrival]
-      }
-      $paths finish
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match "*(clock *" [$path tag]]} continue
+      lappend found [$path arrival]
     }
+    $paths finish
   }
   if {![llength $found]} {
     return ""
@@ -50,39 +78,67 @@ proc arrival {pin side} {
   return [format %.4f [sta::time_sta_ui [tcl::mathfunc::$side {*}$found]]]
 }
 
-proc slack {port side} {
-  set value [get_property $port slack_$side]
-  if {$value eq "" || abs($value) > 1e20} {
+proc number {value} {
+  if {$value eq "" || $value eq "INF" || $value eq "-INF" || abs($value) > 1e20} {
     return ""
   }
   return [format %.4f $value]
 }
 
+# Worst slack from one port edge to one capturing clock
+proc clock_slack {port edge clock side} {
+  set delay [expr {$side eq "max" ? "max" : "min"}]
+  set paths [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $delay]
+  set found {}
+  foreach path $paths {
+    lappend found [get_property $path slack]
+  }
+  if {![llength $found]} {
+    return ""
+  }
+  return [number [tcl::mathfunc::min {*}$found]]
+}
+
+# Inputs that reach both clocks are timed once for each, since their
+# model carries a setup arc to each clock.
+set split_ports [env_list HANDOFF_SPLIT_PORTS]
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+
 sta::worst_slack_cmd max
 set result [open $::env(HANDOFF_RESULT) w]
-puts $result "port\tdirection\tsetup_slack\thold_slack\tlate_arrival\tearly_arrival"
-set pins [sta::top_instance]
-set iterator [$pins pin_iterator]
+puts $result [join {port direction clock edge setup_slack hold_slack late_arrival early_arrival} \t]
+set iterator [[sta::top_instance] pin_iterator]
 set count 0
 while {[$iterator has_next]} {
   set pin [$iterator next]
   set direction [sta::pin_direction $pin]
   if {$direction ni {input output}} continue
   if {[sta::is_clock $pin]} continue
-  set port [get_ports [get_full_name $pin]]
-  set late [arrival $pin max]
-  set early [arrival $pin min]
-  set setup [slack $port max]
-  set hold [slack $port min]
-  # An input with no check beyond it (a constant or an unused bit) gets a
-  # required time of zero, so its slack is minus its arrival.
-  if {$direction eq "input" && $setup ne "" && $late ne "" && abs($setup + $late) < 1e-3} {
-    set setup ""
+  set name [get_full_name $pin]
+  set port [get_ports $name]
+  foreach edge {rise fall} {
+    set late [arrival $pin $edge max]
+    set early [arrival $pin $edge min]
+    if {$name in $split_ports} {
+      foreach clock $clocks {
+        puts $result [join [list $name $direction $clock $edge \
+          [clock_slack $port $edge $clock max] [clock_slack $port $edge $clock min] $late $early] \t]
+      }
+      continue
+    }
+    set setup [number [get_property $port slack_max_$edge]]
+    set hold [number [get_property $port slack_min_$edge]]
+
+    # An input with no check beyond it (a constant or an unused bit) gets a
+    # required time of zero, so its slack is minus its arrival.
+    if {$direction eq "input" && $setup ne "" && $late ne "" && abs($setup + $late) < 1e-3} {
+      set setup ""
+    }
+    if {$direction eq "input" && $hold ne "" && $early ne "" && abs($hold - $early) < 1e-3} {
+      set hold ""
+    }
+    puts $result [join [list $name $direction * $edge $setup $hold $late $early] \t]
   }
-  if {$direction eq "input" && $hold ne "" && $early ne "" && abs($hold - $early) < 1e-3} {
-    set hold ""
-  }
-  puts $result [join [list [get_full_name $pin] $direction $setup $hold $late $early] \t]
   incr count
 }
 $iterator finish

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# =============================================================================
+# model_liberty.py
+# Late and early timing views fitted to the routed block
+# =============================================================================
+
+import argparse
+import csv
+import pathlib
+import re
+import sys
+
+GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
+ATTRIBUTE = re.compile(r'^\s*(related_pin|timing_type)\s*:\s*"?(\w+)"?\s*;')
+VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);\s*)$')
+LIBRARY = re.compile(r'^library\s*\(\s*\w+\s*\)\s*\{\s*$', re.M)
+
+# Table groups whose values move, and the port edge that each one times
+EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+KEPT_TYPES = ("min_clock_tree_path", "max_clock_tree_path")
+
+
+def read_timing(path):
+    rows = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            rows[(row["port"], row["clock"], row["edge"])] = row
+    if not rows:
+        sys.exit(f"model_liberty: {path} lists no ports")
+    return rows
+
+
+def slack(rows, key, quantity):
+    row = rows.get(key)
+    if row is None or row[quantity] == "":
+        return None
+    return float(row[quantity])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--skeleton", type=pathlib.Path, required=True, help="write_timing_model output")
+    parser.add_argument("--layout", type=pathlib.Path, required=True, help="port_timing.tcl of the routed block, derated")
+    parser.add_argument("--model", type=pathlib.Path, required=True, help="port_timing.tcl of the skeleton as both views")
+    parser.add_argument("--name", required=True, help="library name stem, such as warmouth_mtt_func_SS")
+    parser.add_argument("--guard", type=float, required=True, help="pessimism added to every fitted arc, ps")
+    parser.add_argument("--split", nargs="*", default=[], help="inputs timed to each clock apart")
+    parser.add_argument("--late", type=pathlib.Path, required=True)
+    parser.add_argument("--early", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+
+    layout, model = read_timing(args.layout), read_timing(args.model)
+    lines = args.skeleton.read_text().splitlines(keepends=True)
+
+    # Every clocked arc moves by the slack that the skeleton gives over the
+    # layout at the hand-off conditions, plus the guard. Setup arcs and late
+    # clock-to-output tables grow by it, and the early tables shrink by it,
+    # measured on hold.
+    late, early = [], []
+    stack, pin, related, timing_type = [], None, None, None
+    clocks_of = {}
+    moved, unexercised, problems = 0, [], []
+    for number, line in enumerate(lines, 1):
+        group = GROUP.match(line)
+        if group:
+            kind, name = group.groups()
+            stack.append(kind)
+            if kind == "pin":
+                pin = name
+            elif kind == "timing":
+                related, timing_type = None, None
+        attribute = ATTRIBUTE.match(line)
+        if attribute:
+            if attribute.group(1) == "related_pin":
+                related = attribute.group(2)
+            else:
+                timing_type = attribute.group(2)
+        if line.strip() == "}" and stack:
+            stack.pop()
+
+        values = VALUES.match(line)
+        table = stack[-1] if stack else None
+        if not values or table not in EDGES or timing_type in KEPT_TYPES or "timing" not in stack:
+            late.append(line)
+            early.append(line)
+            continue
+        if timing_type not in ("setup_rising", "hold_rising", "rising_edge") or related is None:
+            problems.append(f"line {number}: {pin} has an arc of type {timing_type} that is not fitted")
+            late.append(line)
+            early.append(line)
+            continue
+
+        clocks_of.setdefault(pin, set()).add(related)
+        clock = related if pin in args.split else "*"
+        key = (pin, clock, EDGES[table])
+        shifts = {}
+        for side, measured in (("late", "setup_slack"), ("early", "hold_slack")):
+            if timing_type == "setup_rising":
+                measured = "setup_slack"
+            elif timing_type == "hold_rising":
+                measured = "hold_slack"
+            a, b = slack(layout, key, measured), slack(model, key, measured)
+            if a is None and b is None:
+                shifts[side] = None
+            elif a is None or b is None:
+                problems.append(f"{pin} {clock} {EDGES[table]} {measured}: timed only in the "
+                                + ("skeleton" if a is None else "layout"))
+                shifts[side] = None
+            else:
+                optimism = b - a
+                # An output's early table gives hold, so it moves the other way.
+                if timing_type == "rising_edge" and side == "early":
+                    shifts[side] = -(optimism + args.guard)
+                else:
+                    shifts[side] = optimism + args.guard
+        if shifts["late"] is None and shifts["early"] is None:
+            unexercised.append(f"{pin} {timing_type} {related} {EDGES[table]}")
+        head, numbers, tail = values.groups()
+        for side, out in (("late", late), ("early", early)):
+            shift = shifts[side] or 0.0
+            fitted = ",".join(f"{float(value) + shift:.5f}" for value in numbers.split(","))
+            out.append(head + fitted + tail)
+        moved += 1
+
+    for name, clocks in sorted(clocks_of.items()):
+        if len(clocks) > 1 and name not in args.split:
+            problems.append(f"{name} has arcs to {sorted(clocks)} but is not timed to each clock apart")
+
+    if problems:
+        for problem in problems:
+            print(f"model_liberty: {problem}")
+        sys.exit(1)
+    if not moved:
+        sys.exit(f"model_liberty: {args.skeleton} has no arc to fit")
+
+    # Library names and a note on how the files were made
+    for side, out, path in (("late", late, args.late), ("early", early, args.early)):
+        note = (f"/* {args.name}_{side}: generated by checks/handoff/model_liberty.py from\n"
+                f"   write_timing_model of the routed block and port_timing.tcl of the block\n"
+                f"   and of that model, with the hand-off SDC and its derates; not edited. */\n")
+        text = "".join(out)
+        text, count = LIBRARY.subn(f"library ({args.name}_{side}) {{", text, count=1)
+        if count != 1:
+            sys.exit(f"model_liberty: {args.skeleton} has no library group")
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(note + text)
+    print(f"model_liberty: {args.name}: {moved} tables fitted, {len(unexercised)} not timed at the hand-off "
+          f"conditions and kept; {args.late.name}, {args.early.name}")
+    for item in unexercised:
+        print(f"model_liberty: kept {item}")
+
+
+if __name__ == "__main__":
+    main()
