@@ -85,17 +85,27 @@ handoff-sdc-check: handoff-liberty
 # -----------------------------------------------------------------------------
 
 # A late and an early library for each mode and corner. write_timing_model
-# gives the ports, the load tables and the arcs, without the derates and
-# with no early clock-to-output. Each arc then moves by what that skeleton
-# gives over the routed block's derated flat timing at the hand-off
-# conditions, plus a guard of half a picosecond, so that no port is
-# optimistic after the values are rounded.
+# gives the ports and the arcs, without the derates and with no early
+# clock-to-output, and its check arcs are scalars. Each arc is first shaped
+# over seven points, each with one input transition on the data inputs and
+# one load on the outputs, by what the skeleton gives over the routed
+# block's derated flat timing there (model_shape.py). It is then moved by
+# what the shaped views give over the layout at the hand-off conditions,
+# plus a guard of half a picosecond, so that no port is optimistic after
+# the values are rounded (model_liberty.py).
 MODEL_CASES    ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 MODEL_BUILD    ?= $(HANDOFF_BUILD)/model
 MODEL_VIEWS    ?= $(HANDOFF_VIEWS)
 MODEL_WRAPPER   = $(MODEL_BUILD)/warmouth_mtt_wrapper.v
 MODEL_GUARD_PS := 0.5
-MODEL_JOBS     ?= 3
+MODEL_JOBS     ?= 6
+
+# The points follow the load index of the kit's output tables, which
+# write_timing_model keeps, and the kit's input transition index.
+MODEL_SLEWS       := 5 10 20 40 80 160 320
+MODEL_LOADS       := 1.44 2.88 5.76 11.52 23.04 46.08 92.16
+MODEL_POINTS      := 1 2 3 4 5 6 7
+MODEL_CLOCK_PORTS := clk_core clk_fabric
 
 # Inputs that reach both clocks through set_max_delay -ignore_clock_latency.
 # Their arcs are fitted and checked for each clock apart.
@@ -104,14 +114,14 @@ MODEL_SPLIT    := rst_core_n rst_fabric_n scan_en
 # The block as one cell of its library, with its own derates
 model_sta = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(MODEL_WRAPPER) \
 	HANDOFF_TOP=warmouth_mtt_wrapper HANDOFF_UNDERATED=u_block HANDOFF_SPLIT_PORTS="$(MODEL_SPLIT)" \
-	HANDOFF_MODEL_LATE=$(3) HANDOFF_MODEL_EARLY=$(4) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/warmouth_mtt_$(1).sdc \
+	HANDOFF_MODEL_LATE=$(3) HANDOFF_MODEL_EARLY=$(4) HANDOFF_SDC=$(1) \
 	HANDOFF_RESULT=$(5) $(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(5:.tsv=.log) 2>&1 \
 	|| { tail -5 $(5:.tsv=.log); exit 1; }
 
 # The routed block, flat, with the hand-off SDC and its derates
 layout_sta = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	HANDOFF_TOP=warmouth_mtt HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SPLIT_PORTS="$(MODEL_SPLIT)" \
-	HANDOFF_SDC=$(HANDOFF_SDC_DIR)/warmouth_mtt_$(1).sdc HANDOFF_RESULT=$(3) \
+	HANDOFF_SDC=$(1) HANDOFF_RESULT=$(3) \
 	$(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(3:.tsv=.log) 2>&1 || { tail -5 $(3:.tsv=.log); exit 1; }
 
 case_mode   = $(word 1,$(subst _, ,$(1)))
@@ -131,7 +141,7 @@ handoff-models: handoff-liberty model-wrapper
 
 model-view-%:
 	@test -s $(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc || { echo "model-view: no SDC for $*"; exit 1; }
-	mkdir -p $(MODEL_BUILD)/fit_$*
+	rm -rf $(MODEL_BUILD)/fit_$* && mkdir -p $(MODEL_BUILD)/fit_$*
 	grep -v '^\s*set_driving_cell' $(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc > $(MODEL_BUILD)/fit_$*/skeleton.sdc
 	@! grep -q 'set_driving_cell' $(MODEL_BUILD)/fit_$*/skeleton.sdc || { echo "model-view: set_driving_cell is left in $*"; exit 1; }
 	HANDOFF_LIBS="$(strip $(call handoff_libs,$(call case_corner,$*)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
@@ -139,13 +149,39 @@ model-view-%:
 		HANDOFF_NAME=warmouth_mtt_$*_skeleton HANDOFF_OUT=$(MODEL_BUILD)/fit_$*/skeleton.lib \
 		$(HANDOFF_STA) $(HANDOFF_CHECKS)/timing_model.tcl > $(MODEL_BUILD)/fit_$*/skeleton.log 2>&1 \
 		|| { tail -5 $(MODEL_BUILD)/fit_$*/skeleton.log; exit 1; }
-	$(call layout_sta,$*,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout.tsv)
-	$(call model_sta,$*,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/model.tsv)
-	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_liberty.py --skeleton $(MODEL_BUILD)/fit_$*/skeleton.lib \
+
+# Points: the clock ports keep their driving cell, the data inputs get an
+# ideal transition and the outputs one load
+	@set -- $(MODEL_LOADS); for slew in $(MODEL_SLEWS); do \
+		sdc=$(MODEL_BUILD)/fit_$*/point_$$slew.sdc; \
+		sed -e '/^\s*set_driving_cell/s/\[all_inputs\]/[get_ports {$(MODEL_CLOCK_PORTS)}]/' \
+			-e "s/^set_load [0-9.]* \[all_outputs\]/set_load $$1 [all_outputs]/" \
+			$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc > $$sdc; \
+		echo "foreach port [all_inputs] { if {[get_name \$$port] ni {$(MODEL_CLOCK_PORTS)}} { set_input_transition $$slew \$$port } }" >> $$sdc; \
+		grep -q "^set_load $$1 \[all_outputs\]" $$sdc && grep -q 'get_ports {$(MODEL_CLOCK_PORTS)}' $$sdc \
+			|| { echo "model-view: point $$slew of $* was not set"; exit 1; }; \
+		shift; \
+	done
+	$(foreach slew,$(MODEL_SLEWS),\
+		$(call layout_sta,$(MODEL_BUILD)/fit_$*/point_$(slew).sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout_$(slew).tsv);\
+		$(call model_sta,$(MODEL_BUILD)/fit_$*/point_$(slew).sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/model_$(slew).tsv);)
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_shape.py --skeleton $(MODEL_BUILD)/fit_$*/skeleton.lib \
+		--slews $(MODEL_SLEWS) --loads $(MODEL_LOADS) --split $(MODEL_SPLIT) \
+		--layout $(foreach slew,$(MODEL_SLEWS),$(MODEL_BUILD)/fit_$*/layout_$(slew).tsv) \
+		--model $(foreach slew,$(MODEL_SLEWS),$(MODEL_BUILD)/fit_$*/model_$(slew).tsv) \
+		--late $(MODEL_BUILD)/fit_$*/shaped_late.lib --early $(MODEL_BUILD)/fit_$*/shaped_early.lib \
+		> $(MODEL_BUILD)/fit_$*/shape.log || { cat $(MODEL_BUILD)/fit_$*/shape.log; exit 1; }
+
+# Hand-off conditions
+	$(call layout_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout.tsv)
+	$(call model_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/shaped_late.lib,$(MODEL_BUILD)/fit_$*/shaped_early.lib,$(MODEL_BUILD)/fit_$*/model.tsv)
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_liberty.py \
+		--late-in $(MODEL_BUILD)/fit_$*/shaped_late.lib --early-in $(MODEL_BUILD)/fit_$*/shaped_early.lib \
 		--layout $(MODEL_BUILD)/fit_$*/layout.tsv --model $(MODEL_BUILD)/fit_$*/model.tsv \
 		--name warmouth_mtt_$* --guard $(MODEL_GUARD_PS) --split $(MODEL_SPLIT) \
 		--late $(HANDOFF_VIEWS)/warmouth_mtt_$*_late.lib --early $(HANDOFF_VIEWS)/warmouth_mtt_$*_early.lib \
 		> $(MODEL_BUILD)/fit_$*/fit.log || { cat $(MODEL_BUILD)/fit_$*/fit.log; exit 1; }
+	@head -1 $(MODEL_BUILD)/fit_$*/shape.log
 	@head -1 $(MODEL_BUILD)/fit_$*/fit.log
 
 # -----------------------------------------------------------------------------
@@ -177,8 +213,8 @@ model-check-%:
 	@for side in late early; do \
 		test -s $(MODEL_VIEWS)/warmouth_mtt_$*_$$side.lib || { echo "model-check: no $$side view for $*"; exit 1; }; \
 	done
-	$(call layout_sta,$*,$(call case_corner,$*),$(MODEL_BUILD)/check_$*/layout.tsv)
-	$(call model_sta,$*,$(call case_corner,$*),$(MODEL_VIEWS)/warmouth_mtt_$*_late.lib,$(MODEL_VIEWS)/warmouth_mtt_$*_early.lib,$(MODEL_BUILD)/check_$*/model.tsv)
+	$(call layout_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_BUILD)/check_$*/layout.tsv)
+	$(call model_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_VIEWS)/warmouth_mtt_$*_late.lib,$(MODEL_VIEWS)/warmouth_mtt_$*_early.lib,$(MODEL_BUILD)/check_$*/model.tsv)
 	$(PYTHON_EXE) $(HANDOFF_CHECKS)/compare_ports.py --case "$(call case_mode,$*) $(call case_corner,$*)" \
 		--layout $(MODEL_BUILD)/check_$*/layout.tsv --model $(MODEL_BUILD)/check_$*/model.tsv \
 		--optimism $(MODEL_OPTIMISM_PS) --pessimism $(MODEL_BOUND_PS) --report $(MODEL_BUILD)/compare_$*.rpt > /dev/null

@@ -75,7 +75,7 @@ proc arrival {pin edge side} {
   if {![llength $found]} {
     return ""
   }
-  return [format %.4f [sta::time_sta_ui [tcl::mathfunc::$side {*}$found]]]
+  return [sta::time_sta_ui [tcl::mathfunc::$side {*}$found]]
 }
 
 proc number {value} {
@@ -122,22 +122,26 @@ while {[$iterator has_next]} {
     if {$name in $split_ports} {
       foreach clock $clocks {
         puts $result [join [list $name $direction $clock $edge \
-          [clock_slack $port $edge $clock max] [clock_slack $port $edge $clock min] $late $early] \t]
+          [clock_slack $port $edge $clock max] [clock_slack $port $edge $clock min] [number $late] [number $early]] \t]
       }
       continue
     }
-    set setup [number [get_property $port slack_max_$edge]]
-    set hold [number [get_property $port slack_min_$edge]]
+    set setup [get_property $port slack_max_$edge]
+    set hold [get_property $port slack_min_$edge]
 
     # An input with no check beyond it (a constant or an unused bit) gets a
-    # required time of zero, so its slack is minus its arrival.
-    if {$direction eq "input" && $setup ne "" && $late ne "" && abs($setup + $late) < 1e-3} {
+    # required time of zero, so its slack is minus its arrival. Slacks come
+    # in single precision, and a real check can come within a few fs of
+    # zero, so the test allows for the precision alone.
+    if {$direction eq "input" && [number $setup] ne "" && $late ne ""
+        && abs($setup + $late) < 1e-5 + 5e-7 * abs($late)} {
       set setup ""
     }
-    if {$direction eq "input" && $hold ne "" && $early ne "" && abs($hold - $early) < 1e-3} {
+    if {$direction eq "input" && [number $hold] ne "" && $early ne ""
+        && abs($hold - $early) < 1e-5 + 5e-7 * abs($early)} {
       set hold ""
     }
-    puts $result [join [list $name $direction * $edge $setup $hold $late $early] \t]
+    puts $result [join [list $name $direction * $edge [number $setup] [number $hold] [number $late] [number $early]] \t]
   }
   incr count
 }
