@@ -3,20 +3,10 @@
 # Worst slew on the clock tree, by kind of pin
 # =============================================================================
 
-foreach name {HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_RESULT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "clock_slew: $name is not set"
-  }
+if {![info exists ::env(HANDOFF_RESULT)] || $::env(HANDOFF_RESULT) eq ""} {
+  error "clock_slew: HANDOFF_RESULT is not set"
 }
-
-suppress_msg 1212
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(HANDOFF_NETLIST)
-link_design warmouth_mtt
-read_spef $::env(HANDOFF_SPEF)
-read_sdc $::env(HANDOFF_SDC)
+source [file join [file dirname [info script]] read_block.tcl]
 
 # -----------------------------------------------------------------------------
 # Clock network pins

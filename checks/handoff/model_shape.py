@@ -5,10 +5,11 @@
 # =============================================================================
 
 import argparse
-import csv
 import pathlib
 import re
 import sys
+
+from model_liberty import read_timing
 
 GROUP = re.compile(r'^(\s*)(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
 ATTRIBUTE = re.compile(r'^\s*(related_pin|timing_type)\s*:\s*"?(\w+)"?\s*;')
@@ -20,16 +21,6 @@ LIBRARY_GROUP = re.compile(r'^  (type|cell)\s*\(')
 EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
 CHECKS = ("setup_rising", "hold_rising")
 TEMPLATE = "constraint_slew"
-
-
-def read_timing(path):
-    rows = {}
-    with open(path, newline="") as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            rows[(row["port"], row["clock"], row["edge"])] = row
-    if not rows:
-        sys.exit(f"model_shape: {path} lists no ports")
-    return rows
 
 
 def optimism(layout, model, key, quantity):

@@ -3,28 +3,10 @@
 # Worst slacks of the hand-off views in plain OpenSTA
 # =============================================================================
 
-foreach name {HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_RESULT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "plain_slack: $name is not set"
-  }
+if {![info exists ::env(HANDOFF_RESULT)] || $::env(HANDOFF_RESULT) eq ""} {
+  error "plain_slack: HANDOFF_RESULT is not set"
 }
-
-# -----------------------------------------------------------------------------
-# Views
-# -----------------------------------------------------------------------------
-
-suppress_msg 1212
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(HANDOFF_NETLIST)
-link_design warmouth_mtt
-read_spef $::env(HANDOFF_SPEF)
-read_sdc $::env(HANDOFF_SDC)
-
-# Recovery, removal and clock gating checks count, as at sign-off.
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+source [file join [file dirname [info script]] read_block.tcl]
 
 # -----------------------------------------------------------------------------
 # Worst slacks
