@@ -101,7 +101,7 @@ views:
 	$(MAKE) test-view-checks
 	$(MAKE) handoff-sdc-check model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
 	$(MAKE) test-handoff-sdc-check test-model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
-	$(MAKE) clock-slew model-offpoint HANDOFF_SDC_DIR=$(CURDIR)/build/views
+	$(MAKE) clock-slew model-offpoint model-writer-derates HANDOFF_SDC_DIR=$(CURDIR)/build/views
 
 FINAL_NETLIST := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.v
 FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json

@@ -127,7 +127,7 @@ layout_sta = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$
 case_mode   = $(word 1,$(subst _, ,$(1)))
 case_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: model-wrapper handoff-models model-check clock-slew model-offpoint
+.PHONY: model-wrapper handoff-models model-check clock-slew model-offpoint model-writer-derates
 
 model-wrapper:
 	mkdir -p $(MODEL_BUILD)
@@ -317,3 +317,30 @@ model-offpoint:
 		done; \
 	done > $(OFFPOINT_DIR)/offpoint.txt; \
 	status=$$?; cat $(OFFPOINT_DIR)/offpoint.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Derates in write_timing_model
+# -----------------------------------------------------------------------------
+
+# A record of why the views are fitted: skeletons of func SS written from the
+# hand-off SDC with its derates and without them hold the same values.
+WRITER_DIR ?= $(HANDOFF_BUILD)/model_writer
+
+model-writer-derates: handoff-liberty
+	rm -rf $(WRITER_DIR) && mkdir -p $(WRITER_DIR)
+	grep -v '^\s*set_driving_cell' $(HANDOFF_SDC_DIR)/warmouth_mtt_func_SS.sdc > $(WRITER_DIR)/derated.sdc
+	grep -v '^\s*set_timing_derate' $(WRITER_DIR)/derated.sdc > $(WRITER_DIR)/underated.sdc
+	@grep -q '^set_timing_derate' $(WRITER_DIR)/derated.sdc || { echo "model-writer-derates: the SDC has no derate"; exit 1; }
+	@for sdc in derated underated; do \
+		HANDOFF_LIBS="$(strip $(call handoff_libs,SS))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+			HANDOFF_SDC=$(WRITER_DIR)/$$sdc.sdc HANDOFF_NAME=skeleton HANDOFF_OUT=$(WRITER_DIR)/$$sdc.lib \
+			$(HANDOFF_STA) $(HANDOFF_CHECKS)/timing_model.tcl > $(WRITER_DIR)/$$sdc.log 2>&1 \
+			|| { tail -5 $(WRITER_DIR)/$$sdc.log; exit 1; }; \
+		grep -o 'values("[^"]*")' $(WRITER_DIR)/$$sdc.lib | sort > $(WRITER_DIR)/$$sdc.values; \
+	done
+	@test -s $(WRITER_DIR)/derated.values || { echo "model-writer-derates: no values were written"; exit 1; }
+	@if cmp -s $(WRITER_DIR)/derated.values $(WRITER_DIR)/underated.values; then \
+		echo "model-writer-derates: the $$(wc -l < $(WRITER_DIR)/derated.values) tables of both skeletons are equal"; \
+	else \
+		echo "model-writer-derates: the skeletons differ, $$(diff $(WRITER_DIR)/derated.values $(WRITER_DIR)/underated.values | grep -c '^<') tables"; \
+	fi | tee $(WRITER_DIR)/result.txt
