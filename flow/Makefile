@@ -146,7 +146,7 @@ views: platform
 	$(MAKE) -C $(PROJECT_DIR) handoff-sdc HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS)
 	$(MAKE) -C $(PROJECT_DIR) handoff-models HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS)
 	cp $(RESULTS)/scan_chains.json $(VIEWS)/warmouth_mtt_scan_chains.json
-	@! grep -hE '(STA-|Warning )1652' $(PROJECT_DIR)/build/views_timing/model/fit_*/*.log | head -3 | grep . \
+	@! grep -hE '(STA-|Warning )16(4[6-9]|5[0-2])' $(PROJECT_DIR)/build/views_timing/model/fit_*/*.log | head -3 | grep . \
 		|| { echo "views: the SPEF names pins that the netlist lacks"; exit 1; }
 	@for file in $(VIEWS_FILES); do \
 		test -s $(VIEWS)/$$file || { echo "views: $$file is missing or empty"; exit 1; }; \
