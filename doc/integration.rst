@@ -17,9 +17,12 @@ File                                Content
 ``warmouth_mtt.lef``                Abstract: bounding rectangle, pins and
                                     obstructions over the L on every layer
                                     that the block uses (section 6)
-``warmouth_mtt_SS.lib``             Timing model at SS, 0.63 V, 100 C
-``warmouth_mtt_TT.lib``             Timing model at TT, 0.7 V, 25 C
-``warmouth_mtt_FF.lib``             Timing model at FF, 0.77 V, 0 C
+``warmouth_mtt_func_SS_late.lib``   Late timing view of the functional mode
+                                    at SS, 0.63 V, 100 C (section 2.2)
+``warmouth_mtt_func_SS_early.lib``  Early timing view of the functional mode
+                                    at SS
+The TT and FF files of both, and    The same at TT (0.7 V, 25 C) and FF
+``warmouth_mtt_shift_*.lib``        (0.77 V, 0 C), and for the scan shift mode
 ``warmouth_mtt.v``                  Final netlist, without filler and tap
                                     cells
 ``warmouth_mtt.spef``               Parasitics of the routed block
@@ -35,15 +38,19 @@ and ``ir_map_VSS.csv``              tiles, from the sign-off run (section 4)
                                     length
 ==================================  ==========================================
 
-The target fails if a view is missing or empty, if the model's SDC still
-holds ``set_driving_cell``, if a hand-off SDC still leans on the sign-off
-helper, or if the SPEF names pins that the database lacks. ``make views``
-then runs the view checks of sections 2, 6, 7 and 8 and their tests on bad
-inputs. The last two were seen to fail, on an SDC with the command indented
-and on the base variant's database, whose balance buffers share their nets'
-names. The SPEF is the flow's final extraction with the kit's RC rules. The macros
-have a typical-only timing view, so every figure that rests on an SRAM path
-is an estimate (specification, section 10.2).
+The target fails if a view is missing or empty, if the SDC of a timing
+view's skeleton still holds ``set_driving_cell``, if a hand-off SDC still
+leans on the sign-off helper, or if the SPEF names pins or nets that the
+netlist lacks (the SPEF reader's warnings in the timing views' sessions).
+``make views`` then runs the view checks of sections 2, 6, 7 and 8 and their
+tests on bad inputs, and writes three records: the clock tree's slew
+(section 3), the timing views away from the hand-off conditions and the
+model writer's treatment of derates (section 2.2). The last two failure
+conditions were seen to fail, on an SDC with the command indented and on
+the base variant's netlist read with the ECO's SPEF, which gave 11,897 of
+the reader's warnings. The SPEF is the flow's final extraction with the
+kit's RC rules. The macros have a typical-only timing view, so every figure
+that rests on an SRAM path is an estimate (specification, section 10.2).
 
 2. Constraints and timing models
 ================================
@@ -116,51 +123,147 @@ Only 1,692 net names differ, in how a slash inside a name is escaped. The
 check was seen to fail on the SS functional SDC with 2 ps more setup
 uncertainty.
 
-2.2 Timing models
------------------
+2.2 Timing views
+----------------
 
-Each Liberty view is written by ``write_timing_model`` in an OpenROAD
-session that loads its own corner alone. The views are written from the
-functional SDC without its ``set_driving_cell``, because the model would
-otherwise count the clock port's driving cell into every arc. The tree's
-insertion delay is inside the model, and no source latency is.
+Each mode and corner has a late and an early Liberty view of the block as
+one cell, ``warmouth_mtt``. The late view gives setup at the inputs and the
+late clock-to-output. The early view gives hold at the inputs and the early
+clock-to-output. Both carry the block's OCV derates (5% on cells and nets,
+10% on the SRAMs), so the block's instance must not be derated again. The
+block's own worst cases are setup at SS and hold at FF, but the top level
+should time every corner, since its own paths may turn the other way. A plain OpenSTA session of one corner reads them as
+below, with the kit's Liberty of that corner for the rest of the top, where
+``u_mtt`` stands for the block's instance.
 
-``make model-check`` times the model in a wrapper that holds the block as
-one cell, with its ports straight through, under the functional SDC of
-section 2.1. The same port delays are used for the routed block (netlist,
-SPEF and kit Liberty), so any difference in slack is the model's own. The
-model carries no OCV derate, so both are timed without the
-``set_timing_derate`` lines. For every port the check compares the setup
-and hold slack, the clock-to-output of each output and the setup and hold
-arc of each input. It fails beyond 23.5 ps, 2% of the ``clk_core`` period,
-which stays below the 35 ps setup uncertainty that every path carries. The
-worst differences (model minus layout) on the final database (run clean4)
-are listed below.
+.. code-block:: tcl
 
-=============================  ========  ========  ========
-Quantity                       SS, ps    TT, ps    FF, ps
-=============================  ========  ========  ========
-Setup slack                    +19.2     +16.2     +16.0
-Hold slack, inputs             +13.5     +9.1      +5.3
-Setup arc                      +9.8      +6.5      -3.0
-Hold arc                       -13.5     -9.1      -5.3
-Late clock-to-output           -19.2     -16.2     -16.0
-=============================  ========  ========  ========
+   read_liberty -max warmouth_mtt_func_SS_late.lib
+   read_liberty -min warmouth_mtt_func_SS_early.lib
+   # after link_design and read_sdc
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_mtt]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_mtt]
 
-The check was seen to fail on an SS model whose ``req_valid`` setup arc was
-made 50 ps longer.
+A session of several corners gives each pair its corner
+(``read_liberty -corner ss -max ...`` and ``-corner ss -min ...``). If the
+instance is derated with the rest of the top, the late clock-to-output
+grows and the early one shrinks, which is pessimistic on both sides. The
+check arcs carry no derate.
 
-Three limits of the model are not held to the bound. The model has one
-clock-to-output table for each output, from the late paths, and uses it on
-the early side too. Hold at the outputs is therefore optimistic by up to
-353.0, 264.5 and 216.4 ps at SS, TT and FF, and must be checked on the
-netlist and SPEF with the SDC of section 2.1. The model also leaves out the
-5% derates. Against the derated sign-off timing its setup slack is
-optimistic by up to 48.2, 35.9 and 32.0 ps, and its input hold slack by up
-to 42.0, 30.0 and 22.1 ps, at SS, TT and FF. Finally ``rst_core_n``,
-``rst_fabric_n`` and ``scan_en`` are bounded by ``set_max_delay
--ignore_clock_latency``, which latency-inclusive arcs can't carry, so their
-differences are recorded only.
+The views are made in plain OpenSTA sessions, one for each mode and corner,
+from the netlist, the SPEF and the hand-off SDC of section 2.1, because
+``write_timing_model`` alone can't give them. It sets the SDC's derates
+aside (at ``func`` SS, a skeleton written with the derates and one written
+without them hold the same 3,910 tables, as ``make model-writer-derates``
+records), it writes one clock-to-output table for each output from the late
+paths, and its check arcs are scalars.
+Its ports, arcs and output load tables are kept as a skeleton, which is
+then fitted to the routed block's derated flat timing in two steps.
+
+1. Shape (``checks/handoff/model_shape.py``). The block and the skeleton are
+   timed at seven points, each with one ideal transition on every data
+   input (5 to 320 ps) and one load on every output (1.44 to 92.16 fF).
+   Each index of a clock-to-output table moves by what the skeleton gives
+   over the block at its load, and each check becomes a table over the
+   constrained pin's transition. The output pin's own capacitance, which
+   the skeleton sets to the internal net's load, counts on the load axis.
+2. Fit (``checks/handoff/model_liberty.py``). At the hand-off conditions
+   (a ``BUFx4`` driver on every input and 10 fF on every output), each arc
+   of the shaped views moves by the slack that it gives over the block,
+   plus a guard of 0.5 ps, so that no port is optimistic after rounding.
+
+This was chosen over an interface logic model because the views stay single
+Liberty cells that any STA tool reads, the fit is exact at the hand-off
+conditions by construction, and the shape keeps the error small away from
+them. An interface logic model was not built.
+
+``rst_core_n``, ``rst_fabric_n`` and ``scan_en`` reach both clocks and are
+bounded by ``set_max_delay -ignore_clock_latency``. Their setup arcs are
+fitted and checked for each clock apart, under that constraint, so they
+hold no clock latency. The top level must keep the same constraint on
+them. Under an ordinary clocked check they would be pessimistic by the
+block's clock latency (about 330 ps at SS).
+
+``make model-check`` times both views of each mode and corner in a wrapper
+that holds the block as one cell, against the routed block's derated flat
+timing (netlist, SPEF, kit Liberty and hand-off SDC), at every port and on
+each edge. It compares the setup and hold slack of each input and the
+setup and hold slack of each output, which its late and early
+clock-to-output set. It fails on optimism over 1 ps, which is taken as
+rounding, or on pessimism over 23.5 ps, 2% of the ``clk_core`` period. The
+results on the release database (run clean5) are listed below. Each entry
+gives the worst optimism and the worst pessimism over all ports and both
+edges, in ps.
+
+======  ======  ==============  ==============  =================  =================
+Mode    Corner  Input setup     Input hold      Late clock-to-     Early clock-to-
+                                                output             output
+======  ======  ==============  ==============  =================  =================
+func    SS      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
+func    TT      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
+func    FF      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
+shift   SS      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
+shift   TT      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
+shift   FF      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
+======  ======  ==============  ==============  =================  =================
+
+Every entry above is a pessimism of 0.5 ps, the guard, with no optimism.
+The 1.0 views, timed by the same check, were optimistic at every corner.
+Each was read as both the late and the early view of its corner, with the
+instance not derated, and the results are listed below (worst optimism, ps).
+
+======  ======  ==============  ==============  =================  =================
+Mode    Corner  Input setup     Input hold      Late clock-to-     Early clock-to-
+                                                output             output
+======  ======  ==============  ==============  =================  =================
+func    SS      296.0           39.2            47.3               411.0
+func    TT      226.3           28.2            35.9               304.4
+func    FF      188.3           20.9            32.0               248.0
+shift   SS      29.1            39.2            45.5               411.0
+shift   TT      21.8            28.2            35.9               304.4
+shift   FF      18.3            20.9            32.0               248.0
+======  ======  ==============  ==============  =================  =================
+
+The largest 1.0 input setup figures are on ``rst_fabric_n``, whose arc held
+the clock latency that the SDC ignores. The 1.0 views were written from the
+functional SDC alone, and in ``shift`` they were also up to 157.6 ps
+pessimistic on outputs that the functional paths drive. The check was seen
+to fail on the ``func`` SS views with the early clock-to-output of
+``req_ready`` 20 ps longer (optimistic by 19.5 ps) and with the setup arc of
+``req_valid`` 30 ps longer (pessimistic by 30.5 ps). Both runs stay in
+``make test-model-check``.
+
+Away from the hand-off conditions the views are no longer exact.
+``make model-offpoint`` records the same comparison at ``func`` SS and FF
+with a ``BUFx2`` driver and 20 fF, and with a ``BUFx12f`` driver and 2 fF.
+It is not held to the bounds. On the release database the worst figures
+are listed below, in ps.
+
+=================  ======  ==============  ==============  ===============
+Conditions         Corner  Worst optimism  Where           Worst pessimism
+=================  ======  ==============  ==============  ===============
+``BUFx2``, 20 fF   SS      9.3             input hold      7.0
+``BUFx2``, 20 fF   FF      4.3             input hold      4.1
+``BUFx12f``, 2 fF  SS      7.8             input setup     12.0
+``BUFx12f``, 2 fF  FF      2.9             input setup     4.9
+=================  ======  ==============  ==============  ===============
+
+The worst optimism is on ``hrd_rsp_valid``, whose net inside the block
+carries the largest capacitance of any input (18.9 fF), and the late clock-to-output of ``scan_out[7]``
+reaches 7.0 ps with the ``BUFx2`` driver at SS. The residue comes from the
+input pins' capacitance, the clock pins' included. The skeleton gives each
+input pin the internal net's whole capacitance as one lumped load, while
+the layout shields part of it behind the wire's resistance, so a driver
+other than the hand-off ``BUFx4`` sees another delay. A top level that drives the block
+much harder or much more weakly than the hand-off SDC should take these
+figures as margin, or time the block flat.
+
+The views leave out the following. The SRAM arcs rest on the kit's
+typical-only SRAM view (section 5) and are estimates. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins
+are ``write_timing_model``'s, without derates, and serve only to report the
+insertion delay. The views hold no power, noise or internal slack, and
+they time no path that starts and ends inside the block.
 
 The port budgets of the specification (section 10.3) hold at the boundary.
 The top level must meet the outside share of each budget, at every corner,
@@ -192,6 +295,33 @@ Clock           SS        TT        FF
 ``clk_core``    332.4 ps  247.2 ps  200.4 ps
 ``clk_fabric``  174.7 ps  127.4 ps  101.7 ps
 ==============  ========  ========  ========
+
+Sign-off judges the tree's slew at TT alone, on the register clock pins
+(limit 60 ps), and the top level sees the tree only through the timing
+views. ``make clock-slew`` records the worst slew at every pin of the clock
+network, in both modes at SS, TT and FF, on the netlist and SPEF with the
+hand-off SDC. The two modes give the same figures, and the register clock
+pins at TT give sign-off's 55.7 ps. The release database's figures (run
+clean5) are listed below, in ps.
+
+The table below gives, for each kind of pin, the number of pins and the
+worst slew.
+
+====================  ======  ======  ======  ======
+Kind of pin           Pins    SS      TT      FF
+====================  ======  ======  ======  ======
+Tree buffer           3,184   246.7   242.1   246.8
+Balance buffer        120     120.4   113.8   116.0
+Clock gate            116     48.2    31.8    23.7
+Register clock pin    8,050   57.8    55.7    56.3
+SRAM clock pin        7       76.7    62.8    56.4
+====================  ======  ======  ======  ======
+
+The tree buffers' worst input slews are on the trunk nets that feed the
+leaf buffers of ``u_splitter``'s gated clock, whose wires carry up to 67 fF.
+Every pin is within the kit's Liberty limit of 320 ps. The SRAM clock pins
+exceed 60 ps at SS and TT. No limit of the specification applies to them, and the SDC was not
+changed for this record.
 
 The SRAM clock pins are clocked 50 ps ahead of the latest register branches
 and the return-bus port registers 40 ps ahead, within the window that

@@ -675,23 +675,28 @@ port takes 20% in ``shift``.
 10.4 Area and slots
 -------------------
 
-The area plan is about 50,000 placed cells, of which the slot table was
-planned at about a quarter. The slot count is the main area lever. The
-estimates of the plan, the counts of the first synthesis and placement and the
-choice are listed below.
+The block's size is that of the release database: 39,895 cells after
+synthesis and 43,342 placed cells in the final netlist, of which 34,912 are
+logic cells (sign-off's counts, run clean4). The earlier plan of about 50,000
+placed cells was an estimate made before synthesis. With ``NUM_SLOTS`` at 20,
+the top of its range, the design places about 43,000 cells, and it was
+neither padded nor cut to reach the estimate. The slot count is the main area
+lever. The plan's estimates, the counts of the first synthesis and placement,
+and the release figures are listed below.
 
 ===============================  ============================================
 Figure                           Value
 ===============================  ============================================
 ``NUM_SLOTS`` 12                 About 46,900 cells (estimate)
-``NUM_SLOTS`` 16 (planned)       About 50,000 cells (estimate)
+``NUM_SLOTS`` 16                 About 50,000 cells (estimate)
 ``NUM_SLOTS`` 20                 About 53,100 cells (estimate)
 16 slots, synthesized            36,465 cells (slot table 11,251)
 16 slots, placed                 40,072 instances, 35,162 logic cells
 20 slots, synthesized            39,902 cells
 20 slots, placed                 43,049 instances, 38,209 logic cells
-Chosen ``NUM_SLOTS``             20, the count within 12 to 20 nearest to
-                                 50,000 placed cells
+Chosen ``NUM_SLOTS``             20, the top of the range 12 to 20
+Release, synthesized             39,895 cells
+Release, final netlist           43,342 placed cells, 34,912 logic cells
 ===============================  ============================================
 
 A slot is held from its lookup until its line has returned and been read out,
