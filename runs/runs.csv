@@ -20,3 +20,5 @@ ecotrial_cts_early,2f3d524,4_1_cts (run-2 placement; SRAM and return-bus branche
 clean3,2f3d524,eco 6_final (make signoff from a clean checkout of 9805e27; sign-off failed only record),41.7,0.0,,10.9,0,0,7194,closure_ss.rst
 clean4,2f3d524,eco 6_final (clean3's base; ECO with 300 ps reads and hold pass on the extraction; fc71b43; signoff --record: SIGNOFF PASS),38.9,0.0,,9.2,0,0,6598,closure_ss.rst
 clean4_release,2f3d524,eco 6_final (make signoff at 5d25758 in clean4: SIGNOFF PASS with 30 checks; signoff run --release: SIGNOFF PASS),38.9,0.0,,9.2,0,0,6598,closure_ss.rst
+clean5,2f3d524,eco 6_final (make signoff from an empty build: flow at 6d8a1bd; then 214f7bc with the fitted timing views: SIGNOFF PASS with 30 checks; model-check 0.5 ps pessimistic at every port),38.9,0.0,,9.2,0,0,6598,release_1_1.rst
+clean5_release,2f3d524,eco 6_final (signoff run --release at 214f7bc in clean5: SIGNOFF PASS; drc draws with seeds 11 23 37 passed),38.9,0.0,,9.2,0,0,6598,release_1_1.rst
