@@ -249,14 +249,16 @@ Conditions         Corner  Worst optimism  Where           Worst pessimism
 =================  ======  ==============  ==============  ===============
 
 The worst optimism is on ``hrd_rsp_valid``, whose net inside the block
-carries the largest capacitance of any input (18.9 fF), and the late clock-to-output of ``scan_out[7]``
-reaches 7.0 ps with the ``BUFx2`` driver at SS. The residue comes from the
-input pins' capacitance, the clock pins' included. The skeleton gives each
-input pin the internal net's whole capacitance as one lumped load, while
-the layout shields part of it behind the wire's resistance, so a driver
-other than the hand-off ``BUFx4`` sees another delay. A top level that drives the block
-much harder or much more weakly than the hand-off SDC should take these
-figures as margin, or time the block flat.
+carries the largest capacitance of any input (18.9 fF), and the late
+clock-to-output of ``scan_out[7]`` reaches 7.0 ps with the ``BUFx2`` driver
+at SS. The record changes the driver of every input, the clock ports'
+included. The likely cause is the input pins' capacitance: the skeleton
+gives each input pin the internal net's whole capacitance as one lumped
+load, while the layout shields part of it behind the wire's resistance, so
+a driver other than the hand-off ``BUFx4`` sees another delay. This was not
+separated from other causes by a run of its own. A top level that drives
+the block much harder or much more weakly than the hand-off SDC should take
+these figures as margin, or time the block flat.
 
 The views leave out the following. The SRAM arcs rest on the kit's
 typical-only SRAM view (section 5) and are estimates. The

@@ -13,8 +13,8 @@ model writer cause this.
 
 - It sets the SDC's derates aside. At ``func`` SS, a skeleton written from
   the hand-off SDC with its ``set_timing_derate`` lines and one written
-  without them hold the same 3,910 tables (``make model-writer-derates``). In OpenSTA's source,
-  ``MakeTimingModel::saveSdc`` moves the port delays, the port loads and the
+  without them hold the same 3,910 tables (``make model-writer-derates``).
+  In OpenSTA's source, ``MakeTimingModel::saveSdc`` moves the port delays, the port loads and the
   derating factors to a side copy before the arcs are found (read in the
   public OpenSTA repository, not in the installed build).
 - It writes one clock-to-output table for each output, from the late
@@ -36,14 +36,15 @@ integration notes, section 2.2.
 
 A first version fitted only at the hand-off conditions (commit 28abc21).
 It was exact there, but with a ``BUFx2`` driver and 20 fF the late
-clock-to-output of ``scan_out[13]`` was 19.1 ps optimistic at SS. The
-skeleton's tables follow the output driver's own table, while the layout's
-ports sit behind their nets. After shaping, the worst late clock-to-output
-at that point is 7.0 ps optimistic (``scan_out[7]``), and the worst of any
-quantity 9.3 ps (input hold of ``hrd_rsp_valid``). The shape
-first missed by up to 16.8 ps at the hand-off load, because the model's
-output arc sees its pin's own capacitance (26.15 fF for 10 fF of load on
-``scan_out[12]``). The shape now counts it.
+clock-to-output of ``scan_out[13]`` was 19.1 ps optimistic at SS, since
+nothing but the hand-off point had been fitted. After shaping, the worst
+late clock-to-output at that point is 7.0 ps optimistic (``scan_out[7]``),
+and the worst of any quantity 9.3 ps (input hold of ``hrd_rsp_valid``). The
+off-point record changes the clock ports' driver too, and the lumped
+capacitance of the input and clock pins is the likely cause of what
+remains (integration notes, section 2.2). The shape first missed by up to 16.8 ps at the hand-off load, because
+the model's output arc sees its pin's own capacitance (26.15 fF for 10 fF of
+load on ``scan_out[12]``). The shape now counts it.
 
 3 Model check before and after
 ==============================
