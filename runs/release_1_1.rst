@@ -131,6 +131,6 @@ and 3. The off-point record, for ``func`` SS and FF:
 No interface logic model was built, so the off-point residue above was not
 compared with one. The SRAM arcs of the views rest on the typical-only SRAM
 view. The mutant draws' six survivors stay, with their reasons in
-``runs/mutants_draws.rst``. CI (``.ci/run`` on a clean clone of 2b9c1ec with
-an empty HOME) passed in 13 min 19 s; the later commits change the views
-target's SPEF check and documents, which CI does not run.
+``runs/mutants_draws.rst``. CI (``.ci/run`` on a clean clone of b604838 with
+an empty HOME) passed in 13 min 9 s; the commits after it change documents
+only.

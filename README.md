@@ -106,7 +106,7 @@ Closed:
   mode and corner checked against sign-off, the pin order with the notch
   edges as sides of their own, the scan chains and the IR map at SS, with
   the seven-layer technology script and its check (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone of 2b9c1ec, with an empty HOME, passed in
+- CI: `.ci/run` on a clean clone of b604838, with an empty HOME, passed in
   13 minutes.
 
 Open, and not judged by `signoff`:
