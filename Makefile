@@ -7,7 +7,7 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/warmouth_mtt.toml -j $(THREADS)
 PYTHON  ?= python3
 
-.PHONY: all formal model model-test bench mutants coverage function place early floorplan-checks \
+.PHONY: all formal model model-test bench mutants coverage function eco1-function place early floorplan-checks \
 	own-checks ci signoff final-checks views clean
 
 all: place
@@ -16,6 +16,7 @@ include checks/layout/layout.mk
 include checks/netsim/netsim.mk
 include checks/views/views.mk
 include checks/handoff/handoff.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Models
@@ -47,6 +48,11 @@ coverage:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The same on ECO 1's patched copy of the sources
+eco1-function: eco1-src test-eco1-src
+	signoff run signoff/warmouth_mtt_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/eco1_function
+
 # -----------------------------------------------------------------------------
 # Physical flow through placement
 # -----------------------------------------------------------------------------
@@ -69,7 +75,7 @@ own-checks:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model-test formal function own-checks place early floorplan-checks
+ci: model-test formal function own-checks place early floorplan-checks eco1-function
 	$(MAKE) -C flow test-chain-trace THREADS=$(THREADS)
 	$(MAKE) test-power-sources ODB=$(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/2_floorplan.odb
 
@@ -77,42 +83,57 @@ ci: model-test formal function own-checks place early floorplan-checks
 # Full sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage from synthesis to the ECO, the whole sign-off run, the own
-# checks of the final layout and the hand-off views. Each one runs even where
-# an earlier one failed, and the target fails if any did.
+# Every stage from synthesis to the release database and on to ECO 1, the
+# whole sign-off run of each, the own checks of both final layouts and the
+# hand-off views of ECO 1's. Each one runs even where an earlier one failed,
+# and the target fails if any did.
+SIGNOFF_ECO1 := signoff run signoff/warmouth_mtt_eco1.toml -j $(THREADS)
+ECO1_RUN     := $(CURDIR)/build/signoff/warmouth_mtt_eco1
+
 signoff:
 	$(MAKE) -C flow eco THREADS=$(THREADS)
 	$(MAKE) power-sources
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/warmouth_mtt || status=1; \
 	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) views THREADS=$(THREADS) || status=1; \
-	cp build/layout/handoff/ir_map.png build/layout/handoff/ir_map_VDD.csv build/layout/handoff/ir_map_VSS.csv \
-		build/views/ || status=1; \
+	$(MAKE) eco1 THREADS=$(THREADS) || status=1; \
+	$(SIGNOFF_ECO1) --out $(ECO1_RUN) || status=1; \
+	$(MAKE) -k final-checks eco1-checks FINAL_VARIANT=eco1 FINAL_RUN=$(ECO1_RUN) THREADS=$(THREADS) || status=1; \
+	$(MAKE) views VIEWS_VARIANT=eco1 THREADS=$(THREADS) || status=1; \
+	cp build/layout/eco1/handoff/ir_map.png build/layout/eco1/handoff/ir_map_VDD.csv \
+		build/layout/eco1/handoff/ir_map_VSS.csv build/views/ || status=1; \
 	exit $$status
 
 # GDS, LEF, late and early Liberty and SDC of both modes at SS, TT and FF,
 # netlist, SPEF and the pin order of the routed block, in build/views, with
 # their checks and two records: clock tree slew and the Liberty views away
 # from the hand-off conditions
+VIEWS_VARIANT ?= eco1
+
 views:
-	$(MAKE) -C flow views THREADS=$(THREADS)
-	$(MAKE) view-checks
-	$(MAKE) test-view-checks
+	$(MAKE) -C flow views VIEWS_VARIANT=$(VIEWS_VARIANT) THREADS=$(THREADS)
+	$(MAKE) view-checks FINAL_VARIANT=$(VIEWS_VARIANT)
+	$(MAKE) test-view-checks FINAL_VARIANT=$(VIEWS_VARIANT)
 	$(MAKE) handoff-sdc-check model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
 	$(MAKE) test-handoff-sdc-check test-model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
 	$(MAKE) clock-slew model-offpoint model-writer-derates HANDOFF_SDC_DIR=$(CURDIR)/build/views
 
-FINAL_NETLIST := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.v
-FINAL_CHAINS  := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json
+# The release database is the eco variant's, and ECO 1's the eco1 variant's,
+# which has a chain list of its own.
+FINAL_VARIANT ?= eco
+FINAL_RUN     ?= $(CURDIR)/build/signoff/warmouth_mtt
+FINAL_RESULTS  = $(CURDIR)/build/flow/results/asap7/warmouth_mtt/$(FINAL_VARIANT)
+FINAL_NETLIST  = $(FINAL_RESULTS)/6_final.v
+FINAL_CHAINS   = $(firstword $(wildcard $(FINAL_RESULTS)/scan_chains.json) \
+	$(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/scan_chains.json)
 
 final-checks:
-	$(MAKE) -C flow check-final vt-share-final THREADS=$(THREADS)
-	$(MAKE) -C flow path-groups hold-buffers THREADS=$(THREADS)
-	$(MAKE) gds-layers
-	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST) CHAINS=$(FINAL_CHAINS)
-	$(MAKE) reset-x NETLIST=$(FINAL_NETLIST)
-	$(MAKE) ir-map IR_RUN=$(CURDIR)/build/signoff/warmouth_mtt
+	$(MAKE) -C flow check-final vt-share-final FINAL_VARIANT=$(FINAL_VARIANT) THREADS=$(THREADS)
+	$(MAKE) -C flow path-groups hold-buffers FINAL_VARIANT=$(FINAL_VARIANT) SIGNOFF_RUN=$(FINAL_RUN) THREADS=$(THREADS)
+	$(MAKE) gds-layers FINAL_VARIANT=$(FINAL_VARIANT) LAYOUT_BUILD=$(CURDIR)/build/layout/$(FINAL_VARIANT)
+	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST) CHAINS=$(FINAL_CHAINS) NETSIM_BUILD=$(CURDIR)/build/netsim/$(FINAL_VARIANT)
+	$(MAKE) reset-x NETLIST=$(FINAL_NETLIST) NETSIM_BUILD=$(CURDIR)/build/netsim/$(FINAL_VARIANT)
+	$(MAKE) ir-map IR_RUN=$(FINAL_RUN) LAYOUT_BUILD=$(CURDIR)/build/layout/$(FINAL_VARIANT)
 
 clean:
 	rm -rf build/*

@@ -270,7 +270,7 @@ at once; core-side registers are held in the core domain.
 =======  ==================  ======  ====  ======================================
 Address  Name                Access  Side  Description
 =======  ==================  ======  ====  ======================================
-0x000    ``ID``              RO      fab   0x4D54_5401
+0x000    ``ID``              RO      fab   0x4D54_5402; bits 7:0 are the revision
 0x004    ``CTRL``            RW      fab   Bit 0 ``enable``
 0x008    ``TABLE_BASE_LO``   RW      fab   Bits 31:6 of the table base; 5:0 read 0
 0x00C    ``TABLE_BASE_HI``   RW      fab   Bits 63:32 of the table base
@@ -284,6 +284,8 @@ Address  Name                Access  Side  Description
 0x024    ``FAULT_INFO``      RO      core  Bits 2:0 code and bits 27:16 tag of the
                                            first fault run after ``FAULT_STATUS``
                                            was last all clear
+0x028    ``FAULT_OFFSET``    RO      core  Bits 19:0 ``run_offset`` of the run
+                                           that ``FAULT_INFO`` holds; 31:20 read 0
 0x040    ``CNT_REQUESTS``    RW      core  Requests accepted
 0x044    ``CNT_RUNS``        RW      core  Runs taken by the DMA engine
 0x048    ``CNT_DESC_MISS``   RW      core  Descriptor host reads issued
@@ -291,6 +293,31 @@ Address  Name                Access  Side  Description
 0x050    ``CNT_JOINS``       RW      core  Segments that joined a fetch in flight
 0x054    ``CNT_FAULTS``      RW      core  Fault runs taken by the DMA engine
 =======  ==================  ======  ====  ======================================
+
+``FAULT_OFFSET`` is loaded in the same cycle as ``FAULT_INFO`` and under the
+same condition: the first fault run taken by the DMA engine after
+``FAULT_STATUS`` was last all clear. It then holds until ``FAULT_INFO`` next
+loads. Bits 19:0 are the ``run_offset`` of that run (section 4.5): for a page
+that is not present (code 5) the offset of the failing page's first byte
+from ``req_va``, for a failed line read (code 6 with a page) that of the
+first page of the failing line, and 0 for a fault found at the check (codes 1
+to 4) and for a failed descriptor read (code 6 without a page). Bits 31:20
+read 0. It is read-only, and a write to it has no effect. Like every core-side
+register it reads 0 after a core reset, keeps its value through a fabric
+reset alone, is answered after wait states, and gets the ERROR response
+while the core domain is in reset (section 3.2). A driver that services a
+page-not-present fault reads ``FAULT_INFO`` and ``FAULT_OFFSET``, makes the
+page present, writes its entry, and issues the request again.
+
+Bits 7:0 of ``ID`` are the revision. Bits 31:8 read 0x4D5454 in every
+revision.
+
+========  ==========  ============================================================
+Revision  Release     Change
+========  ==========  ============================================================
+0x01      1.0, 1.1    First revision: 0x028 reads 0, as every unlisted address
+0x02      1.2         ``FAULT_OFFSET`` at 0x028 (ECO 1 on the release 1.1 database)
+========  ==========  ============================================================
 
 Counters are 32 bits and wrap. A counter that reads 0xFFFF_FFFF reads 0
 after its next event, and no register records the wrap. Each counter counts

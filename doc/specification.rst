@@ -769,3 +769,78 @@ The RTL in ``rtl/`` is frozen at commit 2f3d524, the commit that set
 pass to GDS and the whole sign-off run called for no RTL change. From the
 freeze on, a change to ``rtl/`` needs a reason from a report, a review row or
 a failing test, and its commit message names that reason.
+
+13. ECO 1: fault-offset register
+================================
+
+Release 1.2 adds ``FAULT_OFFSET`` (Warmouth-MTT Interface Specification,
+section 5.1) and the ID revision 0x02 as a functional ECO on the routed
+database of release 1.1. The RTL, bench and model change is kept as patches
+of the release's sources, and the release's RTL and flow up to its database
+stay as they are. The patched RTL is synthesized once, for the equivalence
+check only. ``flow/scripts/eco1.tcl`` makes the change on the release database
+by query on its nets, and ORFS's detailed routing, fill, final report and GDS
+steps then run on the result.
+
+13.1 Nets tapped and cells added
+--------------------------------
+
+The cells that the script adds are listed below by function. Each is
+connected by query: a register's pin, a port's buffer, or an existing gate
+found by its master and input nets.
+
+===========================  =====  ==========================================
+Function                     Cells  Nets tapped
+===========================  =====  ==========================================
+Address 0x028 taken          3      ``ahb_haddr[11:2]`` behind their input
+                                    buffers, the AND4 of ``ready``, ``hsel``,
+                                    ``hready`` and ``htrans[1]``, the OR5 of
+                                    ``haddr[11:7]``
+Core target, index, wait     3      D of ``data_target[3]``, ``data_target[0]``
+                                    and ``ready``, ``rst_fabric``
+``data_word`` is 0x00A       4      QN of ``data_word[9:0]``
+ID revision                  4      QN of ``data_word[2:0]``, B2 of the AO32
+                                    gates that drive ``ahb_hrdata[1:0]``
+Offset flag in the crossing  3      ``access_hold_index`` and
+                                    ``counter_index`` clock leaves and chains
+``fault_offset_seen[19:0]``  40     Input of each ``run_offset`` output
+                                    buffer, one buffer a bit, the
+                                    ``fault_event_clk`` leaves
+``info_offset[19:0]``        41     Reset term of ``info_tag[0]`` through one
+                                    buffer, the ``info_clk`` leaves
+Read data                    55     D of ``counter_rdata[31:0]``, three
+                                    buffers of ``counter_offset``
+Total                        153    42 scan flops and 111 gates and buffers
+===========================  =====  ==========================================
+
+The ID constant is spread over the read-data logic. Word 0 is the only
+fabric-side word with ``data_word[2:0]`` zero among those that the B1 term of
+the read-data AO32 gates selects, so bit 0 loses the word there (B2 AND
+NAND3 of the three QN outputs) and bit 1 gains it (B2 OR AND3 of them).
+
+13.2 Placement, clocks and scan
+-------------------------------
+
+The filler cells cover exactly the free sites of the release database. Each
+new cell is placed where fillers span its width, nearest to the centre of
+the cells that it connects (for the registers, the registers of the same
+function), and only the fillers under it are removed. No start cell moves.
+The registers hang on the leaves of the clock gates that serve their
+neighbours in function (``fault_event_clk``, ``info_clk``,
+``access_hold_clk``, ``counter_clk``), shared so that each leaf of a gate has
+the same number of sinks, and so clock gating covers them. Each group follows
+the last register of its clock branch in that register's scan chain, ahead
+of any hold buffers on the link to the next register.
+
+13.3 Repair and routing
+-----------------------
+
+Every start cell and every net that the ECO does not rewire is held
+(dont_touch) while hold is repaired, so repair touches only new and changed
+nets. Setup is not repaired, because the new paths have over 400 ps of
+slack in the global-route estimate. The wires of every new or rewired net
+and of every net on a new cell are removed, the changed nets are routed
+globally in incremental mode, and detailed routing keeps the other wires.
+The planned counts are 153 cells and, with the nets on their pins, 242 new
+or rewired nets; hold repair and the filler cells that close the gaps come
+on top.

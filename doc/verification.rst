@@ -665,3 +665,143 @@ The following is not checked by the bench:
   value that the counter held during the transfer is accepted, so a read
   register that keeps reloading until the fabric captures it is not seen
   (draw with seed 23).
+
+8. Fault offset register
+========================
+
+8.1 Checks
+----------
+
+Revision 0x02 of the block adds ``FAULT_OFFSET`` at 0x028 (Warmouth-MTT
+Interface Specification, section 5.1). The bench keeps a software view of it
+beside those of ``FAULT_STATUS`` and ``FAULT_INFO``. When the DMA sink takes
+a fault run while the view of ``FAULT_STATUS`` is all clear, the
+``run_offset`` of that run becomes the expected value. A core reset sets it
+to 0, and nothing else changes it. The register holds its value while
+``FAULT_STATUS`` is clear, so the comparison of section 3.3 reads
+``FAULT_OFFSET`` at every call and compares all 32 bits, with bits 31:20
+expected at 0. The expected ``ID`` is 0x4D54_5402 in every run.
+
+The registers run still writes 0xFFFF_FFFF to 0x028 and reads it back among
+the unused addresses. It does so before the first fault, where
+``FAULT_OFFSET`` reads 0 and the write has no effect, so that check holds in
+both revisions.
+
+8.2 Phases
+----------
+
+The phases below were added at the end of three runs, after every earlier
+phase. The earlier phases are unchanged apart from the extra read of
+section 8.1 in each comparison, which moves their later timing. Each fault is
+made by one request on a 256-page region whose page 250 is not present and
+whose line of pages 160 to 167 fails on every read. The expected offset is
+always that of the fault run taken by the DMA sink. That run's offset must
+also equal the one section 4.5 of the Interface Specification gives, which
+is 0 for a fault at the check or a failed descriptor read and otherwise the
+distance from ``req_va`` to the first byte of page 250 or page 160.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Run
+     - Phase
+     - Checks
+   * - ``+test=registers +seed=5``
+     - ``FAULT_OFFSET`` of each fault code
+     - Seven faults, each the first after ``FAULT_STATUS`` is cleared: codes
+       1 to 4 at the check, code 5 for a request from page 170, code 6 for
+       a request from page 2 and code 6 on a failed descriptor read.
+       ``FAULT_INFO`` and ``FAULT_OFFSET`` are read back to back, twice
+       over, after each fault.
+   * - ``+test=registers +seed=5``
+     - ``FAULT_OFFSET`` kept while ``FAULT_STATUS`` is set
+     - A page fault, then a line fault, a domain fault and a page fault at
+       other offsets, then a page fault after bit 5 alone is cleared. Both
+       registers must still show the first fault.
+   * - ``+test=registers +seed=5``
+     - ``FAULT_OFFSET`` loaded by the first fault after a clear
+     - After a full clear the old offset must still read. The next line
+       fault loads its offset, a bounds fault after the next clear loads 0,
+       and a page fault after the clear that follows loads its offset.
+   * - ``+test=registers +seed=5``
+     - ``FAULT_OFFSET`` write
+     - Writes of 0xFFFF_FFFF, 0, the complement of the value held and 0x7E
+       must answer OKAY and leave ``FAULT_OFFSET``, ``FAULT_INFO``,
+       ``FAULT_STATUS`` and the counters unchanged.
+   * - ``+test=registers +seed=5``
+     - ``FAULT_OFFSET`` in a core reset
+     - 40 ns into a 200 ns core reset, a read and a write of
+       ``FAULT_OFFSET`` must answer ERROR. It must read 0 after the reset.
+   * - ``+test=reset_core +seed=6``
+     - ``FAULT_OFFSET`` cleared by a reset in traffic
+     - Four rounds of a page fault with an offset of 0x13000 or more, random
+       traffic for 60 to 300 cycles and a core reset of 20 to 23 ns. A read
+       started at release must answer ERROR (only if it started within
+       40 ns of release) or read 0, and the next read must give 0.
+   * - ``+test=reset_fabric +seed=7``
+     - ``FAULT_OFFSET`` kept through a fabric reset
+     - Four rounds of a page fault and a fabric reset of 20 to 41 ns, with
+       ``FAULT_INFO`` and ``FAULT_OFFSET`` read back to back before the
+       reset, three fabric cycles after release and after the
+       configuration is written again.
+
+8.3 Results
+-----------
+
+All twelve runs pass on the patched RTL, in 3.8 s of simulation together.
+Before the bench change, the same RTL failed only the registers and
+reset_fabric runs, both on the ``ID`` value.
+
+Every new phase was seen to fail on a copy of the patched RTL with one fault
+put in. With no fault switched on, that copy passed all twelve runs. The
+faults and the phases that caught them are listed below. Other runs are
+named where the comparison of section 3.3 also caught the fault.
+
+===========================================  ====================================
+Fault in the copy                            Caught by
+===========================================  ====================================
+``ID`` reads 0x4D54_5401                     registers (fabric side), reset_fabric
+                                             (access after release)
+Offset loads on every fault                  registers (kept while set), and
+                                             workload, faults, stalls,
+                                             reset_fabric, random 2 and 3
+Offset loads only while it holds 0           registers (each code), reset_fabric
+                                             (kept through a fabric reset)
+Offset cleared when ``FAULT_STATUS`` is      registers (first fault after a
+cleared                                      clear)
+Code 6 loads 0                               registers (each code)
+Bits 19:16 not loaded                        registers (each code), reset_core
+                                             and reset_fabric (new phases)
+Offset flag taken from the address phase     registers (each code), reset_fabric
+                                             (kept through a fabric reset)
+Offset not cleared by a core reset           registers (in a core reset),
+                                             reset_core (cleared in traffic),
+                                             reset_both
+Offset cleared by a fabric reset             reset_fabric (kept through a fabric
+                                             reset)
+Write to ``FAULT_OFFSET`` clears             registers (write)
+``FAULT_STATUS``
+Write to ``FAULT_OFFSET`` clears it          registers (write)
+``FAULT_OFFSET`` answers OKAY in core reset  registers (in a core reset)
+``run_offset`` of a code 5 run one too high  every run (scoreboard), and the
+                                             fault-run offset check of every
+                                             new phase
+===========================================  ====================================
+
+The four mutant draws on the patched RTL are listed below as mutants caught
+over all modules and in control logic. They match the draws on the release
+RTL of section 6, with the same six survivors and the same reasons. No drawn
+mutant lies on a line that the change adds or alters. The survivor of the
+read-register gate in ``mtt_counters`` (draw with seed 23) now also covers
+``FAULT_OFFSET``, whose read is sampled at an instant that section 7 leaves
+unchecked in the same way.
+
+=========  ==========  ==========
+Draw       All         Control
+=========  ==========  ==========
+default    30 of 30    20 of 20
+seed 11    29 of 30    18 of 20
+seed 23    28 of 30    19 of 20
+seed 37    30 of 30    20 of 20
+=========  ==========  ==========

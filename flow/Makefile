@@ -27,7 +27,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: platform design-files synth floorplan place cts route finish eco restart check early \
+.PHONY: platform design-files synth floorplan place cts route finish eco eco1-synth eco1-place eco1 restart check early \
 	check-floorplan check-final vt-share vt-share-final image-final unit-cells report-place image test-check-floorplan \
 	test-chain-trace test-vt-share views path-groups hold-buffers clean
 
@@ -117,6 +117,73 @@ eco: finish
 	echo "$(ECO_STAMP)" > $(ECO_RESULTS)/stamp
 
 # -----------------------------------------------------------------------------
+# ECO 1: the fault-offset register on the release database
+# -----------------------------------------------------------------------------
+
+# The patched RTL (make eco1-src) is synthesized once, for sign-off's
+# equivalence only. The ECO itself changes the release database by script.
+ECO1_SRC           := $(PROJECT_DIR)/build/eco1/src
+ECO1_FILES          = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/eco/design.json"))["files"]))')
+ECO1_SYNTH_RESULTS := $(BUILD)/results/asap7/warmouth_mtt/eco1_synth
+ECO1_SYNTH_STAMP    = $$(cat $(addprefix $(PROJECT_DIR)/,$(ECO1_FILES)) synth/*.tcl synth/*.v settings/synth.mk hooks/synth_post.tcl \
+	| sha256sum | cut -c1-20)
+
+eco1-synth: platform
+	@for file in $(ECO1_FILES); do \
+		test -s $(PROJECT_DIR)/$$file || { echo "eco1-synth: $$file is missing; run make eco1-src"; exit 1; }; \
+	done
+	@if [ -s $(ECO1_SYNTH_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(ECO1_SYNTH_RESULTS)/stamp 2>/dev/null)" = "$(ECO1_SYNTH_STAMP)" ]; then \
+		echo "eco1-synth: the patched RTL is unchanged, so its netlist stands"; exit 0; \
+	fi; \
+	rm -rf $(ECO1_SYNTH_RESULTS) $(BUILD)/logs/asap7/warmouth_mtt/eco1_synth && \
+	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$(addprefix $(PROJECT_DIR)/,$(ECO1_FILES))" synth && \
+	echo "$(ECO1_SYNTH_STAMP)" > $(ECO1_SYNTH_RESULTS)/stamp
+
+# The release database (the eco variant's final one) is copied into the eco1
+# variant and changed there by scripts/eco1.tcl. scripts/eco1_route.py routes
+# the ECO's nets with every other wire held, scripts/eco1_splice.tcl puts
+# their wiring into the database, and ORFS's fill, final report and GDS steps
+# then run on it unchanged.
+ECO1_RESULTS := $(BUILD)/results/asap7/warmouth_mtt/eco1
+ECO1_LOGS    := $(BUILD)/logs/asap7/warmouth_mtt/eco1
+ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
+# Rounds of the ECO's routing: each takes into the next the held nets that
+# its violations name, and most violations are settled within 24 passes.
+ECO1_ROUTE_ARGS := -droute_end_iter 24
+
+ECO1_PLACE_STAMP = $$(cat $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.json scripts/eco1.tcl scripts/eco_common.tcl \
+	| sha256sum | cut -c1-20)
+ECO1_STAMP       = $$(cat $(ECO1_RESULTS)/stamp_place scripts/eco1_route.py scripts/eco1_splice.tcl | sha256sum | cut -c1-20)
+
+eco1-place: eco
+	@if [ -e $(ECO1_RESULTS)/5_1_grt.odb ] && [ "$$(cat $(ECO1_RESULTS)/stamp_place 2>/dev/null)" = "$(ECO1_PLACE_STAMP)" ]; then \
+		echo "eco1-place: the release database and eco1.tcl are unchanged, so the edit stands"; exit 0; \
+	fi; \
+	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) && mkdir -p $(ECO1_RESULTS) && \
+	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_eco1_in.odb && \
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_eco1_in.sdc && \
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 && \
+	echo "$(ECO1_PLACE_STAMP)" > $(ECO1_RESULTS)/stamp_place
+
+eco1: eco1-place
+	@if [ -e $(ECO1_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO1_RESULTS)/stamp 2>/dev/null)" = "$(ECO1_STAMP)" ]; then \
+		echo "eco1: the ECO's database stands"; exit 0; \
+	fi; \
+	mkdir -p $(ECO1_LOGS)/eco1_route && rm -f $(ECO1_RESULTS)/eco1_extra_nets.txt && touch $(ECO1_RESULTS)/eco1_extra_nets.txt && \
+	for round in 1 2 3 4 5; do \
+		openroad -python -no_splash -exit scripts/eco1_route.py --odb $(ECO1_RESULTS)/5_1_grt.odb \
+			--nets $(ECO1_RESULTS)/eco1_record.tsv --start-def $(ECO_RESULTS)/6_final.def \
+			--extra $(ECO1_RESULTS)/eco1_extra_nets.txt --threads $(THREADS) --route-args "$(ECO1_ROUTE_ARGS)" \
+			--work $(ECO1_LOGS)/eco1_route --out $(ECO1_RESULTS)/eco1_nets.def > $(ECO1_LOGS)/5_2_eco1_route_$$round.log 2>&1; \
+		status=$$?; grep 'eco1_route' $(ECO1_LOGS)/5_2_eco1_route_$$round.log; \
+		[ $$status = 3 ] || break; \
+	done; \
+	[ $$status = 0 ] || { echo "eco1: the ECO's nets did not route clean"; exit 1; }; \
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco1_splice.tcl RUN_LOG_NAME_STEM=5_2_eco1_splice && \
+	$(ECO1_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	echo "$(ECO1_STAMP)" > $(ECO1_RESULTS)/stamp
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
@@ -143,9 +210,9 @@ views: platform
 		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS)/warmouth_mtt.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/warmouth_mtt.spef
-	$(MAKE) -C $(PROJECT_DIR) handoff-sdc HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS)
-	$(MAKE) -C $(PROJECT_DIR) handoff-models HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS)
-	cp $(RESULTS)/scan_chains.json $(VIEWS)/warmouth_mtt_scan_chains.json
+	$(MAKE) -C $(PROJECT_DIR) handoff-sdc HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS) HANDOFF_ODB=$(VIEWS_RESULTS)/6_final.odb
+	$(MAKE) -C $(PROJECT_DIR) handoff-models HANDOFF_VIEWS=$(VIEWS) HANDOFF_SDC_DIR=$(VIEWS) HANDOFF_ODB=$(VIEWS_RESULTS)/6_final.odb
+	cp $(firstword $(wildcard $(VIEWS_RESULTS)/scan_chains.json) $(RESULTS)/scan_chains.json) $(VIEWS)/warmouth_mtt_scan_chains.json
 	@! grep -hE '(STA-|Warning )16(4[6-9]|5[0-2])' $(PROJECT_DIR)/build/views_timing/model/fit_*/*.log | head -3 | grep . \
 		|| { echo "views: the SPEF names pins that the netlist lacks"; exit 1; }
 	@for file in $(VIEWS_FILES); do \
@@ -159,14 +226,15 @@ views: platform
 
 # Worst setup path of each group on the final database, with sign-off's SS
 # extraction
-PATH_GROUPS_SPEF ?= $(PROJECT_DIR)/build/signoff/warmouth_mtt/parasitics/SS.spef
+SIGNOFF_RUN      ?= $(PROJECT_DIR)/build/signoff/warmouth_mtt
+PATH_GROUPS_SPEF ?= $(SIGNOFF_RUN)/parasitics/SS.spef
 PATH_GROUPS_OUT  ?= $(PROJECT_DIR)/build/reports/path_groups_SS
 
 path-groups: platform
 	@test -s $(PATH_GROUPS_SPEF) || { echo "path-groups: $(PATH_GROUPS_SPEF) is missing"; exit 1; }
 	@mkdir -p $(dir $(PATH_GROUPS_OUT))
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/path_groups.tcl RUN_LOG_NAME_STEM=7_path_groups \
-		PATH_GROUPS_DB=$(ECO_RESULTS)/6_final.odb PATH_GROUPS_SPEF=$(PATH_GROUPS_SPEF) PATH_GROUPS_OUT=$(PATH_GROUPS_OUT) \
+		PATH_GROUPS_DB=$(FINAL) PATH_GROUPS_SPEF=$(PATH_GROUPS_SPEF) PATH_GROUPS_OUT=$(PATH_GROUPS_OUT) \
 		CORNERS=SS SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 	@test -s $(PATH_GROUPS_OUT).tsv || { echo "path-groups: no report"; exit 1; }
 	column -t -s '	' $(PATH_GROUPS_OUT).tsv | cut -c1-160
@@ -181,7 +249,7 @@ hold-buffers:
 	@mkdir -p $(HOLD_OUT)
 	HOLD_DB=$(RESULTS)/6_final.odb HOLD_OUT=$(HOLD_OUT)/hold_buffers_base.csv \
 		$(OPENROAD) scripts/hold_buffers.tcl
-	HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_OUT=$(HOLD_OUT)/hold_buffers_eco.csv \
+	HOLD_DB=$(FINAL) HOLD_OUT=$(HOLD_OUT)/hold_buffers_$(FINAL_VARIANT).csv \
 		$(OPENROAD) scripts/hold_buffers.tcl
 
 # -----------------------------------------------------------------------------
@@ -200,7 +268,8 @@ check-floorplan:
 
 # The same checks on the final database, which holds the tree, repair and
 # ECO cells as well
-FINAL := $(BUILD)/results/asap7/warmouth_mtt/eco/6_final.odb
+FINAL_VARIANT ?= eco
+FINAL         := $(BUILD)/results/asap7/warmouth_mtt/$(FINAL_VARIANT)/6_final.odb
 
 check-final:
 	CHECK_PLACED_DB=$(FINAL) CHECK_START_DB=$(START) CHECK_STAGE=final \

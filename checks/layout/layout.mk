@@ -8,7 +8,8 @@ PROJECT_DIR   ?= $(abspath $(LAYOUT_CHECKS)/../..)
 FLOW_HOME     ?= /opt/orfs/flow
 PYTHON_EXE    ?= python3
 
-FLOW_RESULTS  := $(PROJECT_DIR)/build/flow/results/asap7/warmouth_mtt/eco
+FINAL_VARIANT ?= eco
+FLOW_RESULTS  := $(PROJECT_DIR)/build/flow/results/asap7/warmouth_mtt/$(FINAL_VARIANT)
 GDS           ?= $(FLOW_RESULTS)/6_final.gds
 ODB           ?= $(FLOW_RESULTS)/6_final.odb
 LAYOUT_BUILD  ?= $(PROJECT_DIR)/build/layout

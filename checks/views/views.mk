@@ -8,7 +8,8 @@ FLOW_HOME      ?= /opt/orfs/flow
 PYTHON_EXE     ?= python3
 
 HANDOFF_VIEWS  ?= $(CURDIR)/build/views
-FINAL_DEF      ?= $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco/6_final.def
+FINAL_VARIANT  ?= eco
+FINAL_DEF      ?= $(CURDIR)/build/flow/results/asap7/warmouth_mtt/$(FINAL_VARIANT)/6_final.def
 SEVEN_LAYERS   ?= $(CURDIR)/build/platform/asap7_m7
 VIEWS_REPORTS  ?= $(CURDIR)/build/views_abstract
 VIEWS_TESTS    ?= $(VIEWS_REPORTS)/tests

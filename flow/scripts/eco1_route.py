@@ -1,0 +1,192 @@
+# =============================================================================
+# eco1_route.py
+# Detailed routing of the ECO's nets alone
+# =============================================================================
+
+# Every net that the ECO left routed is held as special wiring, so the router
+# sees it as fixed and can neither move it nor rip it up. The router then
+# routes only the ECO's nets, and their wiring is written as a DEF of those
+# nets for the release database.
+
+import argparse
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+
+def held_shapes(wire):
+    """Segments and vias of a routed wire, as odb reads them"""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append(("via", via, step.point.x(), step.point.y()))
+            else:
+                box = shape.getBox()
+                shapes.append(("box", shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    return shapes
+
+
+# Patches are no path shapes, and the decoder gives their offsets to C++
+# references only, so they are read from the start database's DEF.
+PATCH = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+"
+                   r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_patches(path, tech):
+    text = open(path).read()
+    nets = def_section(text, "NETS")
+    patches = {}
+    for entry in re.findall(r"^ *- .*?;\n", nets, re.S | re.M):
+        found = PATCH.findall(entry)
+        if not found:
+            continue
+        boxes = []
+        for layer, x, y, dx1, dy1, dx2, dy2 in found:
+            x, y = int(x), int(y)
+            boxes.append(("box", tech.findLayer(layer), x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2)))
+        patches[entry.split()[1].replace("\\", "")] = boxes
+    return patches
+
+
+def hold(net, patches):
+    wire = net.getWire()
+    shapes = held_shapes(wire) + patches.get(net.getName().replace("\\", ""), [])
+    swire = odb.dbSWire.create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox.create(swire, *shape[1:], "NONE")
+    odb.dbWire.destroy(wire)
+    net.clearGuides()
+    net.setSpecial()
+    return len(shapes)
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}\n", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--nets", required=True, help="the ECO's record, whose net rows are routed")
+    parser.add_argument("--start-def", required=True, help="DEF of the start database, for its patches")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True, help="DEF of the routed ECO nets")
+    parser.add_argument("--extra", required=True,
+                        help="held nets that an earlier round found in a violation, routed anew too")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--route-args", default="")
+    args = parser.parse_args()
+
+    routed = set()
+    with open(args.nets) as record:
+        for line in record:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "net":
+                routed.add(fields[1])
+
+    extra = set()
+    try:
+        with open(args.extra) as extra_file:
+            extra = {line.strip() for line in extra_file if line.strip()}
+    except FileNotFoundError:
+        pass
+    routed |= extra
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(args.odb)
+    block = design.getBlock()
+
+    start = time.time()
+    patches = read_patches(args.start_def, block.getDb().getTech())
+    print(f"eco1_route: patches of {len(patches)} nets read in {time.time() - start:.0f} s")
+    held, shapes, unrouted, held_names = 0, 0, [], set()
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        if net.getName() in extra and net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        if net.getName() in routed:
+            if net.getWire() is not None:
+                print(f"eco1_route: ECO net {net.getName()} still has a wire", file=sys.stderr)
+                return 1
+            continue
+        if net.getWire() is None:
+            if net.getITermCount() + net.getBTermCount() > 1:
+                unrouted.append(net.getName())
+            continue
+        shapes += hold(net, patches)
+        held += 1
+        held_names.add(net.getName())
+    print(f"eco1_route: {held} nets held as special wiring ({shapes} shapes) in {time.time() - start:.0f} s; "
+          f"{len(routed) - len(extra)} ECO nets and {len(extra)} nets of earlier violations to route")
+    if unrouted:
+        print(f"eco1_route: {len(unrouted)} nets with pins are neither routed nor the ECO's: {unrouted[:5]}",
+              file=sys.stderr)
+        return 1
+
+    design.evalTclString(f"set_thread_count {args.threads}")
+    design.evalTclString(f"detailed_route -output_drc {args.work}/eco1_route_drc.rpt -verbose 1 {args.route_args}")
+    # A violation against held wiring stays, since the router cannot move
+    # that net. Such nets are routed anew in the next round.
+    report = open(f"{args.work}/eco1_route_drc.rpt").read()
+    violations = report.count("violation type:")
+    if violations:
+        against = set()
+        for sources in re.findall(r"srcs:(.*)", report):
+            against |= set(re.findall(r"net:(\S+)", sources)) & held_names
+        print(f"eco1_route: {violations} violations left, {len(against)} held nets in them")
+        if not against:
+            return 1
+        with open(args.extra, "a") as extra_file:
+            extra_file.write("".join(f"{name}\n" for name in sorted(against)))
+        return 3
+
+    open_nets = [name for name in sorted(routed)
+                 if block.findNet(name) is not None and block.findNet(name).getWire() is None]
+    if open_nets:
+        print(f"eco1_route: {len(open_nets)} ECO nets have no wire after routing: {open_nets[:5]}", file=sys.stderr)
+        return 1
+    design.evalTclString(f"write_def {args.work}/eco1_route.def")
+
+    text = open(f"{args.work}/eco1_route.def").read()
+    nets = def_section(text, "NETS")
+    kept = []
+    for entry in re.findall(r"^ *- .*?;\n", nets, re.S | re.M):
+        name = entry.split()[1]
+        if name in routed:
+            kept.append(entry)
+    found = {entry.split()[1] for entry in kept}
+    missing = sorted(routed - found)
+    if missing:
+        print(f"eco1_route: {len(missing)} ECO nets are not in the routed DEF: {missing[:5]}", file=sys.stderr)
+        return 1
+    header = text[:text.index("\nCOMPONENTS ")] if "\nCOMPONENTS " in text else text[:text.index("\nNETS ")]
+    header = re.sub(r"^(COMPONENTS|PINS|SPECIALNETS|BLOCKAGES|ROWS|TRACKS|GCELLGRID)[^\n]*\n.*?^END \1\n", "",
+                    header, flags=re.S | re.M)
+    header = "\n".join(line for line in header.split("\n")
+                       if not re.match(r"^(ROW|TRACKS|GCELLGRID|COMPONENTMASKSHIFT) ", line))
+    with open(args.out, "w") as out:
+        out.write(header.rstrip("\n") + "\n\n")
+        out.write(f"NETS {len(kept)} ;\n{''.join(kept)}END NETS\n\nEND DESIGN\n")
+    print(f"eco1_route: {len(kept)} routed ECO nets written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
