@@ -98,3 +98,14 @@ test-eco1-src:
 	fi
 	@grep -q 'eco1-src: eco/rtl.patch does not apply to the release sources' $(ECO1_BUILD)/tests/moved_src.log
 	@echo "test-eco1-src: the patches were rejected on a changed release file"
+
+# -----------------------------------------------------------------------------
+# Picture of the ECO
+# -----------------------------------------------------------------------------
+
+.PHONY: eco1-picture
+
+# The layout around the new cells, for the run record
+eco1-picture:
+	$(PYTHON_EXE) eco/eco1_picture.py runs/eco1_layout.png --def $(ECO1_RESULTS)/6_final.def \
+		--record $(ECO1_RESULTS)/eco1_record.tsv --platform $(CURDIR)/build/platform/asap7_m7
