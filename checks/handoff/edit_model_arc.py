@@ -40,9 +40,9 @@ def main():
             continue
         for table in TABLES[args.type]:
             def shift(match):
-                values = ",".join(f"{float(value) + args.ps:.5f}" for value in match.group(2).split(","))
+                values = re.sub(r"[-0-9.eE+]+", lambda value: f"{float(value.group(0)) + args.ps:.5f}", match.group(2))
                 return match.group(1) + values + match.group(3)
-            pieces[index], count = re.subn(rf'({table}\([^)]*\) {{\n(?:.*\n)*?\s*values\(")([^"]*)(")',
+            pieces[index], count = re.subn(rf'({table}\([^)]*\) {{\n(?:.*\n)*?\s*values\()("[^)]*")(\))',
                                            shift, pieces[index])
             edited += count
     if not edited:

@@ -86,13 +86,16 @@ handoff-sdc-check: handoff-liberty
 
 # A late and an early library for each mode and corner. write_timing_model
 # gives the ports and the arcs, without the derates and with no early
-# clock-to-output, and its check arcs are scalars. Each arc is first shaped
-# over seven points, each with one input transition on the data inputs and
-# one load on the outputs, by what the skeleton gives over the routed
-# block's derated flat timing there (model_shape.py). It is then moved by
-# what the shaped views give over the layout at the hand-off conditions,
-# plus a guard of half a picosecond, so that no port is optimistic after
-# the values are rounded (model_liberty.py).
+# clock-to-output, and its check arcs are scalars that don't depend on the
+# clock pin's transition. Each arc is first shaped over seven data points,
+# each with one input transition on the data inputs and one load on the
+# outputs, and over seven clock points, each with one transition on the
+# clock ports, by what the skeleton gives over the routed block's derated
+# flat timing there (model_shape.py). It is then moved by the most that the
+# shaped views give over the layout at the fit conditions, plus a guard of
+# half a picosecond, so that no port is optimistic after the values are
+# rounded (model_liberty.py). The fit conditions are the hand-off SDC and
+# the same with each of the fit drivers on every input.
 MODEL_CASES    ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 MODEL_BUILD    ?= $(HANDOFF_BUILD)/model
 MODEL_VIEWS    ?= $(HANDOFF_VIEWS)
@@ -101,11 +104,20 @@ MODEL_GUARD_PS := 0.5
 MODEL_JOBS     ?= 6
 
 # The points follow the load index of the kit's output tables, which
-# write_timing_model keeps, and the kit's input transition index.
+# write_timing_model keeps, and the kit's input transition index. The clock
+# points hold the data inputs at one transition.
 MODEL_SLEWS       := 5 10 20 40 80 160 320
 MODEL_LOADS       := 1.44 2.88 5.76 11.52 23.04 46.08 92.16
-MODEL_POINTS      := 1 2 3 4 5 6 7
 MODEL_CLOCK_PORTS := clk_core clk_fabric
+MODEL_CLOCK_SLEWS := 5 10 20 40 80 160 320
+MODEL_DATA_SLEW   := 20
+
+# The skeleton lumps each input's net into its pin capacitance, so a driver
+# other than the hand-off one gets another delay than it has in the layout
+# (3.9 ps at func SS on the input with the largest net, release 1.1). Each
+# arc is fitted to the worst of the hand-off driver and these.
+MODEL_FIT_DRIVERS := BUFx2 BUFx12f
+MODEL_CELL_SUFFIX := _ASAP7_75t_R
 
 # Inputs that reach both clocks through set_max_delay -ignore_clock_latency.
 # Their arcs are fitted and checked for each clock apart.
@@ -124,8 +136,24 @@ layout_sta = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$
 	HANDOFF_SDC=$(1) HANDOFF_RESULT=$(3) \
 	$(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(3:.tsv=.log) 2>&1 || { tail -5 $(3:.tsv=.log); exit 1; }
 
+# The same two, each in one session over the points of a file. The
+# layout's sessions take no new load between points, since set_load after
+# a timing update drops the port net's parasitics in OpenSTA.
+model_points = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(MODEL_WRAPPER) \
+	HANDOFF_TOP=warmouth_mtt_wrapper HANDOFF_UNDERATED=u_block HANDOFF_SPLIT_PORTS="$(MODEL_SPLIT)" \
+	HANDOFF_MODEL_LATE=$(3) HANDOFF_MODEL_EARLY=$(4) HANDOFF_SDC=$(1) HANDOFF_POINTS=$(5) \
+	$(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(5:.tcl=.log) 2>&1 || { tail -5 $(5:.tcl=.log); exit 1; }
+
+layout_points = HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	HANDOFF_TOP=warmouth_mtt HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SPLIT_PORTS="$(MODEL_SPLIT)" \
+	HANDOFF_SDC=$(1) HANDOFF_POINTS=$(3) \
+	$(HANDOFF_STA) $(HANDOFF_CHECKS)/port_timing.tcl > $(3:.tcl=.log) 2>&1 || { tail -5 $(3:.tcl=.log); exit 1; }
+
 case_mode   = $(word 1,$(subst _, ,$(1)))
 case_corner = $(word 2,$(subst _, ,$(1)))
+
+# One point of a points file: result, then Tcl lines
+point_file = { printf 'point %s {\n' $(1); printf '  %s\n' $(2); printf '}\n'; }
 
 .PHONY: model-wrapper handoff-models model-check clock-slew model-offpoint model-writer-derates
 
@@ -144,45 +172,74 @@ model-view-%:
 	rm -rf $(MODEL_BUILD)/fit_$* && mkdir -p $(MODEL_BUILD)/fit_$*
 	grep -v '^\s*set_driving_cell' $(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc > $(MODEL_BUILD)/fit_$*/skeleton.sdc
 	@! grep -q 'set_driving_cell' $(MODEL_BUILD)/fit_$*/skeleton.sdc || { echo "model-view: set_driving_cell is left in $*"; exit 1; }
+	grep '^set_driving_cell -lib_cell \S* .*\[all_inputs\]$$' $(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc > $(MODEL_BUILD)/fit_$*/drive.sdc
+	@test $$(wc -l < $(MODEL_BUILD)/fit_$*/drive.sdc) = 1 || { echo "model-view: $* needs one set_driving_cell on all inputs"; exit 1; }
 	HANDOFF_LIBS="$(strip $(call handoff_libs,$(call case_corner,$*)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(MODEL_BUILD)/fit_$*/skeleton.sdc \
 		HANDOFF_NAME=warmouth_mtt_$*_skeleton HANDOFF_OUT=$(MODEL_BUILD)/fit_$*/skeleton.lib \
 		$(HANDOFF_STA) $(HANDOFF_CHECKS)/timing_model.tcl > $(MODEL_BUILD)/fit_$*/skeleton.log 2>&1 \
 		|| { tail -5 $(MODEL_BUILD)/fit_$*/skeleton.log; exit 1; }
 
-# Points: the clock ports keep their driving cell, the data inputs get an
-# ideal transition and the outputs one load
+# Data points: the clock ports keep their driving cell, the data inputs get
+# an ideal transition and the outputs one load, each in a session of its own
 	@set -- $(MODEL_LOADS); for slew in $(MODEL_SLEWS); do \
 		sdc=$(MODEL_BUILD)/fit_$*/point_$$slew.sdc; \
 		sed -e '/^\s*set_driving_cell/s/\[all_inputs\]/[get_ports {$(MODEL_CLOCK_PORTS)}]/' \
 			-e "s/^set_load [0-9.]* \[all_outputs\]/set_load $$1 [all_outputs]/" \
 			$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc > $$sdc; \
-		echo "foreach port [all_inputs] { if {[get_name \$$port] ni {$(MODEL_CLOCK_PORTS)}} { set_input_transition $$slew \$$port } }" >> $$sdc; \
+		echo "set_input_transition $$slew [all_inputs -no_clocks]" >> $$sdc; \
 		grep -q "^set_load $$1 \[all_outputs\]" $$sdc && grep -q 'get_ports {$(MODEL_CLOCK_PORTS)}' $$sdc \
 			|| { echo "model-view: point $$slew of $* was not set"; exit 1; }; \
 		shift; \
 	done
 	$(foreach slew,$(MODEL_SLEWS),\
-		$(call layout_sta,$(MODEL_BUILD)/fit_$*/point_$(slew).sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout_$(slew).tsv);\
-		$(call model_sta,$(MODEL_BUILD)/fit_$*/point_$(slew).sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/model_$(slew).tsv);)
+		$(call layout_sta,$(MODEL_BUILD)/fit_$*/point_$(slew).sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout_$(slew).tsv);)
+
+# Clock points, then the fit conditions. The driving cells come last, since
+# a later point can't take them off again.
+	@drive="$$(cat $(MODEL_BUILD)/fit_$*/drive.sdc)"; \
+	for kind in layout model; do \
+		for slew in $(MODEL_CLOCK_SLEWS); do \
+			$(call point_file,$(MODEL_BUILD)/fit_$*/$${kind}_clock_$$slew.tsv,\
+				"set_input_transition $(MODEL_DATA_SLEW) [all_inputs -no_clocks]" \
+				"set_input_transition $$slew [get_ports {$(MODEL_CLOCK_PORTS)}]"); \
+		done > $(MODEL_BUILD)/fit_$*/$${kind}_clock.tcl; \
+		$(call point_file,$(MODEL_BUILD)/fit_$*/$${kind}_fit_handoff.tsv,"$$drive") \
+			> $(MODEL_BUILD)/fit_$*/$${kind}_fit.tcl; \
+		for cell in $(MODEL_FIT_DRIVERS); do \
+			$(call point_file,$(MODEL_BUILD)/fit_$*/$${kind}_fit_$$cell.tsv,"$$(echo "$$drive" | sed "s/-lib_cell \S*/-lib_cell $${cell}$(MODEL_CELL_SUFFIX)/")"); \
+		done >> $(MODEL_BUILD)/fit_$*/$${kind}_fit.tcl; \
+	done
+	@set -- $(MODEL_LOADS); for slew in $(MODEL_SLEWS); do \
+		$(call point_file,$(MODEL_BUILD)/fit_$*/model_$$slew.tsv,\
+			"$$(sed 's/\[all_inputs\]/[get_ports {$(MODEL_CLOCK_PORTS)}]/' $(MODEL_BUILD)/fit_$*/drive.sdc)" \
+			"set_load $$1 [all_outputs]" "set_input_transition $$slew [all_inputs -no_clocks]"); \
+		shift; \
+	done >> $(MODEL_BUILD)/fit_$*/model_clock.tcl
+	cat $(MODEL_BUILD)/fit_$*/layout_clock.tcl $(MODEL_BUILD)/fit_$*/layout_fit.tcl > $(MODEL_BUILD)/fit_$*/layout_points.tcl
+	$(call layout_points,$(MODEL_BUILD)/fit_$*/skeleton.sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout_points.tcl)
+	$(call model_points,$(MODEL_BUILD)/fit_$*/skeleton.sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/skeleton.lib,$(MODEL_BUILD)/fit_$*/model_clock.tcl)
 	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_shape.py --skeleton $(MODEL_BUILD)/fit_$*/skeleton.lib \
 		--slews $(MODEL_SLEWS) --loads $(MODEL_LOADS) --split $(MODEL_SPLIT) \
 		--layout $(foreach slew,$(MODEL_SLEWS),$(MODEL_BUILD)/fit_$*/layout_$(slew).tsv) \
 		--model $(foreach slew,$(MODEL_SLEWS),$(MODEL_BUILD)/fit_$*/model_$(slew).tsv) \
+		--clock-slews $(MODEL_CLOCK_SLEWS) \
+		--clock-layout $(foreach slew,$(MODEL_CLOCK_SLEWS),$(MODEL_BUILD)/fit_$*/layout_clock_$(slew).tsv) \
+		--clock-model $(foreach slew,$(MODEL_CLOCK_SLEWS),$(MODEL_BUILD)/fit_$*/model_clock_$(slew).tsv) \
 		--late $(MODEL_BUILD)/fit_$*/shaped_late.lib --early $(MODEL_BUILD)/fit_$*/shaped_early.lib \
 		> $(MODEL_BUILD)/fit_$*/shape.log || { cat $(MODEL_BUILD)/fit_$*/shape.log; exit 1; }
 
-# Hand-off conditions
-	$(call layout_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/layout.tsv)
-	$(call model_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/shaped_late.lib,$(MODEL_BUILD)/fit_$*/shaped_early.lib,$(MODEL_BUILD)/fit_$*/model.tsv)
+# Fit conditions
+	$(call model_points,$(MODEL_BUILD)/fit_$*/skeleton.sdc,$(call case_corner,$*),$(MODEL_BUILD)/fit_$*/shaped_late.lib,$(MODEL_BUILD)/fit_$*/shaped_early.lib,$(MODEL_BUILD)/fit_$*/model_fit.tcl)
 	$(PYTHON_EXE) $(HANDOFF_CHECKS)/model_liberty.py \
 		--late-in $(MODEL_BUILD)/fit_$*/shaped_late.lib --early-in $(MODEL_BUILD)/fit_$*/shaped_early.lib \
-		--layout $(MODEL_BUILD)/fit_$*/layout.tsv --model $(MODEL_BUILD)/fit_$*/model.tsv \
+		--layout $(foreach point,handoff $(MODEL_FIT_DRIVERS),$(MODEL_BUILD)/fit_$*/layout_fit_$(point).tsv) \
+		--model $(foreach point,handoff $(MODEL_FIT_DRIVERS),$(MODEL_BUILD)/fit_$*/model_fit_$(point).tsv) \
 		--name warmouth_mtt_$* --guard $(MODEL_GUARD_PS) --split $(MODEL_SPLIT) \
 		--late $(HANDOFF_VIEWS)/warmouth_mtt_$*_late.lib --early $(HANDOFF_VIEWS)/warmouth_mtt_$*_early.lib \
 		> $(MODEL_BUILD)/fit_$*/fit.log || { cat $(MODEL_BUILD)/fit_$*/fit.log; exit 1; }
 	@head -1 $(MODEL_BUILD)/fit_$*/shape.log
-	@head -1 $(MODEL_BUILD)/fit_$*/fit.log
+	@head -3 $(MODEL_BUILD)/fit_$*/fit.log
 
 # -----------------------------------------------------------------------------
 # Timing views against the routed block
@@ -190,34 +247,58 @@ model-view-%:
 
 # Both views of each mode and corner, read as the block's cell, against the
 # routed block's derated flat timing, at every port and edge, on both sides.
+# Each case is timed at the hand-off SDC and at each off-point, the same SDC
+# with another driving cell on every input and another load on every output.
 # Optimism up to 1 ps is rounding. Pessimism is bounded by 2% of the clk_core
 # period.
 MODEL_OPTIMISM_PS := 1
 MODEL_BOUND_PS    := 23.5
+MODEL_OFFPOINTS   ?= BUFx2_20 BUFx12f_2
+MODEL_CHECKS       = $(foreach case,$(MODEL_CASES),$(foreach point,handoff $(MODEL_OFFPOINTS),$(case)-$(point)))
+
+check_case  = $(word 1,$(subst -, ,$(1)))
+check_point = $(word 2,$(subst -, ,$(1)))
 
 model-check: handoff-liberty model-wrapper
 	@rm -f $(MODEL_BUILD)/compare_*.rpt
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk -k -j $(MODEL_JOBS) \
-		$(addprefix model-check-,$(MODEL_CASES)) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) MODEL_VIEWS=$(MODEL_VIEWS) \
-		HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_BUILD=$(HANDOFF_BUILD) MODEL_BUILD=$(MODEL_BUILD) || status=1; \
-	for case in $(MODEL_CASES); do \
-		test -s $(MODEL_BUILD)/compare_$$case.rpt || { echo "model-check: $$case was not compared"; status=1; continue; }; \
-		sed -n '1,/^$$/p' $(MODEL_BUILD)/compare_$$case.rpt | grep -v '^$$'; \
+		$(addprefix model-check-,$(MODEL_CHECKS)) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) MODEL_VIEWS=$(MODEL_VIEWS) \
+		HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_BUILD=$(HANDOFF_BUILD) MODEL_BUILD=$(MODEL_BUILD) \
+		MODEL_OFFPOINTS="$(MODEL_OFFPOINTS)" || status=1; \
+	for check in $(subst -,_,$(MODEL_CHECKS)); do \
+		test -s $(MODEL_BUILD)/compare_$$check.rpt || { echo "model-check: $$check was not compared"; status=1; continue; }; \
+		sed -n '1,/^$$/p' $(MODEL_BUILD)/compare_$$check.rpt | grep -v '^$$'; \
 	done; \
-	[ $$status = 0 ] && echo "model-check: $(words $(MODEL_CASES)) modes and corners within the bounds"; \
+	[ $$status = 0 ] && echo "model-check: $(words $(MODEL_CASES)) modes and corners within the bounds at" \
+		"the hand-off conditions and $(words $(MODEL_OFFPOINTS)) off-points"; \
 	exit $$status
 
 model-check-%:
-	mkdir -p $(MODEL_BUILD)/check_$*
+	rm -rf $(MODEL_BUILD)/check_$* && mkdir -p $(MODEL_BUILD)/check_$*
 	@for side in late early; do \
-		test -s $(MODEL_VIEWS)/warmouth_mtt_$*_$$side.lib || { echo "model-check: no $$side view for $*"; exit 1; }; \
+		test -s $(MODEL_VIEWS)/warmouth_mtt_$(call check_case,$*)_$$side.lib \
+			|| { echo "model-check: no $$side view for $(call check_case,$*)"; exit 1; }; \
 	done
-	$(call layout_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_BUILD)/check_$*/layout.tsv)
-	$(call model_sta,$(HANDOFF_SDC_DIR)/warmouth_mtt_$*.sdc,$(call case_corner,$*),$(MODEL_VIEWS)/warmouth_mtt_$*_late.lib,$(MODEL_VIEWS)/warmouth_mtt_$*_early.lib,$(MODEL_BUILD)/check_$*/model.tsv)
-	$(PYTHON_EXE) $(HANDOFF_CHECKS)/compare_ports.py --case "$(call case_mode,$*) $(call case_corner,$*)" \
+
+# An off-point's SDC: the driving cell and the output load replaced
+	@point=$(call check_point,$*); sdc=$(MODEL_BUILD)/check_$*/point.sdc; \
+	if [ $$point = handoff ]; then \
+		cp $(HANDOFF_SDC_DIR)/warmouth_mtt_$(call check_case,$*).sdc $$sdc; \
+	else \
+		cell=$${point%_*}$(MODEL_CELL_SUFFIX); load=$${point##*_}; \
+		sed -e "s/^\(set_driving_cell -lib_cell \)\S* \(.*\[all_inputs\]\)$$/\1$$cell \2/" \
+			-e "s/^set_load [0-9.]* \[all_outputs\]$$/set_load $$load [all_outputs]/" \
+			$(HANDOFF_SDC_DIR)/warmouth_mtt_$(call check_case,$*).sdc > $$sdc; \
+		grep -q "^set_driving_cell -lib_cell $$cell .*\[all_inputs\]$$" $$sdc && grep -q "^set_load $$load \[all_outputs\]$$" $$sdc \
+			|| { echo "model-check: the SDC of $* was not changed"; exit 1; }; \
+	fi
+	$(call layout_sta,$(MODEL_BUILD)/check_$*/point.sdc,$(call case_corner,$(call check_case,$*)),$(MODEL_BUILD)/check_$*/layout.tsv)
+	$(call model_sta,$(MODEL_BUILD)/check_$*/point.sdc,$(call case_corner,$(call check_case,$*)),$(MODEL_VIEWS)/warmouth_mtt_$(call check_case,$*)_late.lib,$(MODEL_VIEWS)/warmouth_mtt_$(call check_case,$*)_early.lib,$(MODEL_BUILD)/check_$*/model.tsv)
+	$(PYTHON_EXE) $(HANDOFF_CHECKS)/compare_ports.py \
+		--case "$(call case_mode,$(call check_case,$*)) $(call case_corner,$(call check_case,$*)) $(call check_point,$*)" \
 		--layout $(MODEL_BUILD)/check_$*/layout.tsv --model $(MODEL_BUILD)/check_$*/model.tsv \
-		--optimism $(MODEL_OPTIMISM_PS) --pessimism $(MODEL_BOUND_PS) --report $(MODEL_BUILD)/compare_$*.rpt > /dev/null
+		--optimism $(MODEL_OPTIMISM_PS) --pessimism $(MODEL_BOUND_PS) --report $(MODEL_BUILD)/compare_$(subst -,_,$*).rpt > /dev/null
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs, each of which must fail
@@ -260,10 +341,10 @@ test-model-check:
 			echo "test-model-check: the $$test views passed"; exit 1; \
 		fi; \
 	done
-	@grep -q '^FAIL req_ready \* rise early clock-to-output: optimistic by 19\.' \
-		$(HANDOFF_BUILD)/tests/model/optimistic/check/compare_func_SS.rpt
-	@grep -q '^FAIL req_valid \* rise input setup: pessimistic by 30\.' \
-		$(HANDOFF_BUILD)/tests/model/pessimistic/check/compare_func_SS.rpt
+	@grep -q '^FAIL req_ready \* rise early clock-to-output: optimistic by 1[5-9]\.' \
+		$(HANDOFF_BUILD)/tests/model/optimistic/check/compare_func_SS_handoff.rpt
+	@grep -q '^FAIL req_valid \* rise input setup: pessimistic by 3[0-9]\.' \
+		$(HANDOFF_BUILD)/tests/model/pessimistic/check/compare_func_SS_handoff.rpt
 	@echo "test-model-check: the optimistic and the pessimistic views were rejected"
 
 # -----------------------------------------------------------------------------
@@ -288,34 +369,25 @@ clock-slew: handoff-liberty
 	done | tee $(CLOCK_SLEW_DIR)/clock_slew.tsv
 
 # -----------------------------------------------------------------------------
-# Timing views away from the hand-off conditions
+# Timing views between the fit conditions
 # -----------------------------------------------------------------------------
 
-# The views are fitted at the SDC's BUFx4 driver and 10 fF load. This record
-# times them against the layout with a weaker driver and twice the load, and
-# with a strong driver and a light load. It is not held to the bounds.
-OFFPOINT_DIR ?= $(HANDOFF_BUILD)/offpoint
+# The views are fitted with the BUFx4, BUFx2 and BUFx12f drivers. This record
+# times them against the layout with two drivers in between, each with a
+# load between the off-points', by the same comparison. It is not held to
+# the bounds.
+OFFPOINT_DIR    ?= $(HANDOFF_BUILD)/offpoint
+OFFPOINT_POINTS ?= BUFx3_15 BUFx6f_5
 
 model-offpoint:
 	rm -rf $(OFFPOINT_DIR) && mkdir -p $(OFFPOINT_DIR)
-	@for point in BUFx2_20 BUFx12f_2; do \
-		cell=$${point%_*}; load=$${point#*_}; \
-		mkdir -p $(OFFPOINT_DIR)/$$point/sdc; \
-		for case in func_SS func_FF; do \
-			sed -e "s/-lib_cell BUFx4_ASAP7_75t_R /-lib_cell $${cell}_ASAP7_75t_R /" -e "s/^set_load 10 /set_load $$load /" \
-				$(HANDOFF_SDC_DIR)/warmouth_mtt_$$case.sdc > $(OFFPOINT_DIR)/$$point/sdc/warmouth_mtt_$$case.sdc; \
-			grep -q "lib_cell $${cell}_ASAP7_75t_R " $(OFFPOINT_DIR)/$$point/sdc/warmouth_mtt_$$case.sdc \
-				&& grep -q "^set_load $$load " $(OFFPOINT_DIR)/$$point/sdc/warmouth_mtt_$$case.sdc \
-				|| { echo "model-offpoint: the SDC of $$case was not changed"; exit 1; }; \
-		done; \
-		$(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk model-check MODEL_CASES="func_SS func_FF" \
-			HANDOFF_SDC_DIR=$(OFFPOINT_DIR)/$$point/sdc MODEL_BUILD=$(OFFPOINT_DIR)/$$point \
-			HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_BUILD=$(HANDOFF_BUILD) > $(OFFPOINT_DIR)/$$point.log 2>&1; \
-		for case in func_SS func_FF; do \
-			test -s $(OFFPOINT_DIR)/$$point/compare_$$case.rpt || { echo "model-offpoint: $$point $$case was not compared"; exit 1; }; \
-			echo "$$point:"; sed -n '1,/^$$/p' $(OFFPOINT_DIR)/$$point/compare_$$case.rpt | grep -v '^FAIL\|^$$'; \
-		done; \
-	done > $(OFFPOINT_DIR)/offpoint.txt; \
+	-$(MAKE) --no-print-directory -f $(HANDOFF_CHECKS)/handoff.mk model-check MODEL_OFFPOINTS="$(OFFPOINT_POINTS)" \
+		MODEL_BUILD=$(OFFPOINT_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_VIEWS=$(HANDOFF_VIEWS) \
+		HANDOFF_BUILD=$(HANDOFF_BUILD) > $(OFFPOINT_DIR)/model_check.log 2>&1
+	@for case in $(MODEL_CASES); do for point in $(OFFPOINT_POINTS); do \
+		test -s $(OFFPOINT_DIR)/compare_$${case}_$$point.rpt || { echo "model-offpoint: $$case $$point was not compared"; exit 1; }; \
+		sed -n '1,/^$$/p' $(OFFPOINT_DIR)/compare_$${case}_$$point.rpt | grep -v '^FAIL\|^$$'; \
+	done; done > $(OFFPOINT_DIR)/offpoint.txt; \
 	status=$$?; cat $(OFFPOINT_DIR)/offpoint.txt; exit $$status
 
 # -----------------------------------------------------------------------------

@@ -12,12 +12,14 @@ import sys
 
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
 ATTRIBUTE = re.compile(r'^\s*(related_pin|timing_type)\s*:\s*"?(\w+)"?\s*;')
-VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);\s*)$')
+VALUES = re.compile(r'^(\s*values\()("[^)]*")(\);\s*)$')
 LIBRARY = re.compile(r'^library\s*\(\s*\w+\s*\)\s*\{\s*$', re.M)
 
 # Table groups whose values move, and the port edge that each one times
 EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
 KEPT_TYPES = ("min_clock_tree_path", "max_clock_tree_path")
+QUANTITIES = {("setup_rising", "late"): "input setup", ("hold_rising", "early"): "input hold",
+              ("rising_edge", "late"): "late clock-to-output", ("rising_edge", "early"): "early clock-to-output"}
 
 
 def read_timing(path):
@@ -41,8 +43,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--late-in", type=pathlib.Path, required=True, help="late view to fit")
     parser.add_argument("--early-in", type=pathlib.Path, required=True, help="early view to fit, of the same structure")
-    parser.add_argument("--layout", type=pathlib.Path, required=True, help="port_timing.tcl of the routed block, derated")
-    parser.add_argument("--model", type=pathlib.Path, required=True, help="port_timing.tcl of the two views")
+    parser.add_argument("--layout", nargs="+", type=pathlib.Path, required=True,
+                        help="port_timing.tcl of the routed block, derated, at each fit condition")
+    parser.add_argument("--model", nargs="+", type=pathlib.Path, required=True,
+                        help="port_timing.tcl of the two views at the same conditions")
     parser.add_argument("--name", required=True, help="library name stem, such as warmouth_mtt_func_SS")
     parser.add_argument("--guard", type=float, required=True, help="pessimism added to every fitted arc, ps")
     parser.add_argument("--split", nargs="*", default=[], help="inputs timed to each clock apart")
@@ -50,20 +54,26 @@ def main():
     parser.add_argument("--early", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
-    layout, model = read_timing(args.layout), read_timing(args.model)
+    if len(args.layout) != len(args.model):
+        sys.exit("model_liberty: give one layout and one model result for each condition")
+    conditions = [(read_timing(layout), read_timing(model)) for layout, model in zip(args.layout, args.model)]
     lines = args.late_in.read_text().splitlines(keepends=True)
     early_lines = args.early_in.read_text().splitlines(keepends=True)
     if len(lines) != len(early_lines):
         sys.exit(f"model_liberty: {args.late_in} and {args.early_in} differ in structure")
 
-    # Every clocked arc moves by the slack that the views give over the
-    # layout at the hand-off conditions, plus the guard. Setup arcs and late
-    # clock-to-output tables grow by it, and the early tables shrink by it,
-    # measured on hold.
+    # Every clocked arc moves by the largest slack that the views give over
+    # the layout at any of the fit conditions, plus the guard. Setup arcs and
+    # late clock-to-output tables grow by it, and the early tables shrink by
+    # it, measured on hold. The conditions are the hand-off SDC and the same
+    # with other driving cells, since the skeleton lumps each port's net
+    # into its pin capacitance and so gives another driver delay than the
+    # net does. What is left is the spread over the conditions.
     late, early = [], []
     stack, pin, related, timing_type = [], None, None, None
     clocks_of = {}
     moved, unexercised, problems = 0, [], []
+    widest = {quantity: (0.0, "-") for quantity in QUANTITIES.values()}
     for number, (line, early_line) in enumerate(zip(lines, early_lines), 1):
         if not VALUES.match(line) and line != early_line:
             sys.exit(f"model_liberty: line {number} differs between the late and the early view")
@@ -105,26 +115,32 @@ def main():
                 measured = "setup_slack"
             elif timing_type == "hold_rising":
                 measured = "hold_slack"
-            a, b = slack(layout, key, measured), slack(model, key, measured)
-            if a is None and b is None:
+            found = [(slack(layout, key, measured), slack(model, key, measured)) for layout, model in conditions]
+            if all(a is None and b is None for a, b in found):
                 shifts[side] = None
-            elif a is None or b is None:
+                continue
+            if any(a is None or b is None for a, b in found):
                 problems.append(f"{pin} {clock} {EDGES[table]} {measured}: timed only in the "
-                                + ("views" if a is None else "layout"))
+                                + ("views" if any(a is None for a, _ in found) else "layout")
+                                + " at some conditions")
                 shifts[side] = None
+                continue
+            optimism = [b - a for a, b in found]
+            quantity = QUANTITIES.get((timing_type, side))
+            if quantity and max(optimism) - min(optimism) > widest[quantity][0]:
+                widest[quantity] = (max(optimism) - min(optimism), f"{pin} {EDGES[table]}")
+            # An output's early table gives hold, so it moves the other way.
+            if timing_type == "rising_edge" and side == "early":
+                shifts[side] = -(max(optimism) + args.guard)
             else:
-                optimism = b - a
-                # An output's early table gives hold, so it moves the other way.
-                if timing_type == "rising_edge" and side == "early":
-                    shifts[side] = -(optimism + args.guard)
-                else:
-                    shifts[side] = optimism + args.guard
+                shifts[side] = max(optimism) + args.guard
         if shifts["late"] is None and shifts["early"] is None:
             unexercised.append(f"{pin} {timing_type} {related} {EDGES[table]}")
         for side, out, source in (("late", late, line), ("early", early, early_line)):
-            head, numbers, tail = VALUES.match(source).groups()
+            head, rows, tail = VALUES.match(source).groups()
             shift = shifts[side] or 0.0
-            fitted = ",".join(f"{float(value) + shift:.5f}" for value in numbers.split(","))
+            fitted = ", ".join('"' + ",".join(f"{float(value) + shift:.5f}" for value in row.split(",")) + '"'
+                               for row in re.findall(r'"([^"]*)"', rows))
             out.append(head + fitted + tail)
         moved += 1
 
@@ -143,16 +159,18 @@ def main():
     for side, out, path in (("late", late, args.late), ("early", early, args.early)):
         note = (f"/* {args.name}_{side}: generated by checks/handoff/model_liberty.py from\n"
                 f"   write_timing_model of the routed block, shaped by model_shape.py, and\n"
-                f"   port_timing.tcl of the block and of the views, with the hand-off SDC and\n"
-                f"   its derates; not edited. */\n")
+                f"   port_timing.tcl of the block and of the views, with the hand-off SDC, its\n"
+                f"   derates and its driving cell changed; not edited. */\n")
         text = "".join(out)
         text, count = LIBRARY.subn(f"library ({args.name}_{side}) {{", text, count=1)
         if count != 1:
             sys.exit(f"model_liberty: {args.late_in} has no library group")
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(note + text)
-    print(f"model_liberty: {args.name}: {moved} tables fitted, {len(unexercised)} not timed at the hand-off "
-          f"conditions and kept; {args.late.name}, {args.early.name}")
+    print(f"model_liberty: {args.name}: {moved} tables fitted over {len(conditions)} conditions, "
+          f"{len(unexercised)} not timed and kept; {args.late.name}, {args.early.name}")
+    for quantity, (spread, where) in widest.items():
+        print(f"model_liberty: {quantity}: widest spread over the conditions {spread:.2f} ps, {where}")
     for item in unexercised:
         print(f"model_liberty: kept {item}")
 

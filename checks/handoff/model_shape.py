@@ -20,7 +20,8 @@ LIBRARY_GROUP = re.compile(r'^  (type|cell)\s*\(')
 
 EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
 CHECKS = ("setup_rising", "hold_rising")
-TEMPLATE = "constraint_slew"
+CHECK_TEMPLATE = "constraint_slew"
+DELAY_TEMPLATE = "delay_clock_slew_load"
 
 
 def optimism(layout, model, key, quantity):
@@ -49,6 +50,9 @@ def main():
     parser.add_argument("--loads", nargs="+", type=float, required=True, help="output load of each point, fF")
     parser.add_argument("--layout", nargs="+", type=pathlib.Path, required=True, help="port_timing.tcl of the block, each point")
     parser.add_argument("--model", nargs="+", type=pathlib.Path, required=True, help="port_timing.tcl of the skeleton, each point")
+    parser.add_argument("--clock-slews", nargs="+", type=float, required=True, help="clock port transition of each clock point, ps")
+    parser.add_argument("--clock-layout", nargs="+", type=pathlib.Path, required=True, help="port_timing.tcl of the block, each clock point")
+    parser.add_argument("--clock-model", nargs="+", type=pathlib.Path, required=True, help="port_timing.tcl of the skeleton, each clock point")
     parser.add_argument("--split", nargs="*", default=[], help="inputs timed to each clock apart")
     parser.add_argument("--late", type=pathlib.Path, required=True)
     parser.add_argument("--early", type=pathlib.Path, required=True)
@@ -57,31 +61,56 @@ def main():
     points = len(args.slews)
     if not (len(args.loads) == len(args.layout) == len(args.model) == points):
         sys.exit("model_shape: give one slew, load, layout and model result for each point")
+    clock_points = len(args.clock_slews)
+    if not (len(args.clock_layout) == len(args.clock_model) == clock_points):
+        sys.exit("model_shape: give one layout and model result for each clock point")
     layouts = [read_timing(path) for path in args.layout]
     models = [read_timing(path) for path in args.model]
+    clock_layouts = [read_timing(path) for path in args.clock_layout]
+    clock_models = [read_timing(path) for path in args.clock_model]
     lines = args.skeleton.read_text().splitlines(keepends=True)
 
-    # Each point sets one input transition and one output load, so each
-    # index of a table gets the skeleton's value moved by what the skeleton
-    # gives over the layout there. Check arcs become tables over the
-    # constrained pin's transition. Clock-to-output tables keep the load
-    # index that write_timing_model gave them, which the points follow.
-    def shifts(key, timing_type, side):
+    # Each data point sets one input transition on the data inputs and one
+    # load on the outputs, with the clock ports driven as at the hand-off.
+    # Each index of a table gets the skeleton's value moved by what the
+    # skeleton gives over the layout there. Check arcs become tables over
+    # the constrained pin's transition, and clock-to-output tables keep the
+    # load index that write_timing_model gave them, which the points follow.
+    #
+    # The skeleton's arcs don't depend on the clock pin's transition, but the
+    # block's clock latency does, through its root buffers. Each clock point
+    # sets one ideal transition on the clock ports, so every arc also gets an
+    # index over the related pin's transition, moved by what the skeleton
+    # gives over the layout at that transition. The two moves are added, and
+    # the constant that this leaves is taken out by model_liberty.py at the
+    # fit conditions.
+    def shifts(key, timing_type, side, layout_points, model_points):
         quantity = "hold_slack" if timing_type == "hold_rising" or (timing_type == "rising_edge" and side == "early") \
             else "setup_slack"
-        found = [optimism(layouts[k], models[k], key, quantity) for k in range(points)]
+        found = [optimism(layout, model, key, quantity) for layout, model in zip(layout_points, model_points)]
         if all(value is None for value in found):
             return None
         if any(value is None for value in found):
             raise ValueError(f"{' '.join(key)} {quantity} is timed at some points only")
         return [-value if timing_type == "rising_edge" and side == "early" else value for value in found]
 
-    slew_index = ", ".join(f"{value:g}" for value in args.slews)
-    template = [f"  lu_table_template({TEMPLATE}) {{\n", "    variable_1 : constrained_pin_transition;\n",
-                f'    index_1("{slew_index}");\n', "  }\n"]
+    def index(values):
+        return ", ".join(f"{value:g}" for value in values)
+
+    def rows(table):
+        return ", ".join('"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in table)
+
+    slew_index, clock_index = index(args.slews), index(args.clock_slews)
+    template = [f"  lu_table_template({CHECK_TEMPLATE}) {{\n", "    variable_1 : constrained_pin_transition;\n",
+                "    variable_2 : related_pin_transition;\n",
+                f'    index_1("{slew_index}");\n', f'    index_2("{clock_index}");\n', "  }\n",
+                f"  lu_table_template({DELAY_TEMPLATE}) {{\n", "    variable_1 : input_net_transition;\n",
+                "    variable_2 : total_output_net_capacitance;\n",
+                f'    index_1("{clock_index}");\n', f'    index_2("{index(args.loads)}");\n', "  }\n"]
     late, early = [], []
     stack, pin, related, timing_type, pending, pin_capacitance = [], None, None, None, None, 0.0
     shaped, kept, problems, templated = 0, 0, [], False
+    loads = None
     for number, line in enumerate(lines, 1):
         if not templated and LIBRARY_GROUP.match(line):
             late += template
@@ -99,7 +128,14 @@ def main():
             elif kind in EDGES and timing_type in CHECKS + ("rising_edge",) and related:
                 key = (pin, related if pin in args.split else "*", EDGES[kind])
                 try:
-                    pending = {side: shifts(key, timing_type, side) for side in ("late", "early")}
+                    pending = {}
+                    for side in ("late", "early"):
+                        data = shifts(key, timing_type, side, layouts, models)
+                        clock = shifts(key, timing_type, side, clock_layouts, clock_models)
+                        if (data is None) != (clock is None):
+                            raise ValueError(f"{' '.join(key)} {side} is timed at the "
+                                             f"{'clock' if data is None else 'data'} points only")
+                        pending[side] = None if data is None else {"data": data, "clock": clock}
                 except ValueError as error:
                     problems.append(f"line {number}: {error}")
                     pending = None
@@ -111,7 +147,9 @@ def main():
                         problems.append(f"line {number}: {pin} {timing_type} is not a scalar check")
                         pending = None
                     else:
-                        line = f"{indent}{kind}({TEMPLATE}) {{\n"
+                        line = f"{indent}{kind}({CHECK_TEMPLATE}) {{\n"
+                elif pending:
+                    line = f"{indent}{kind}({DELAY_TEMPLATE}) {{\n"
         capacitance = CAPACITANCE.match(line)
         if capacitance and stack and stack[-1] == "pin":
             pin_capacitance = float(capacitance.group(1))
@@ -125,30 +163,36 @@ def main():
         # The model's arc sees its pin's own capacitance beside the load, so
         # each index of the table takes the points' shifts at the index less
         # that capacitance, interpolated, and extended along the end segments.
-        index = INDEX.match(line)
-        if index and pending and timing_type == "rising_edge" and stack and stack[-1] in EDGES:
-            loads = [float(value) - pin_capacitance for value in index.group(1).split(",")]
+        match = INDEX.match(line)
+        if match and pending and timing_type == "rising_edge" and stack and stack[-1] in EDGES:
+            loads = match.group(1)
+            points_at = [float(value) - pin_capacitance for value in loads.split(",")]
             for side in ("late", "early"):
                 if pending[side] is not None:
-                    pending[side] = [interpolate(args.loads, pending[side], load) for load in loads]
+                    pending[side]["data"] = [interpolate(args.loads, pending[side]["data"], load) for load in points_at]
+            continue
 
         values = VALUES.match(line)
         if values and pending and stack and stack[-1] in EDGES:
             head, numbers, tail = values.groups()
             base = [float(value) for value in numbers.split(",")]
+            indent = head[:len(head) - len(head.lstrip())]
             for side, out in (("late", late), ("early", early)):
-                moved = pending[side] or [0.0] * points
+                moves = pending[side] or {"data": [0.0] * (points if timing_type in CHECKS else len(base)),
+                                          "clock": [0.0] * clock_points}
                 if timing_type in CHECKS:
                     if len(base) != 1:
                         problems.append(f"line {number}: {pin} check holds {len(base)} values")
-                    fitted = [base[0] + value for value in moved]
-                    indent = head[:len(head) - len(head.lstrip())]
+                    table = [[base[0] + data + clock for clock in moves["clock"]] for data in moves["data"]]
                     out.append(f'{indent}index_1("{slew_index}");\n')
+                    out.append(f'{indent}index_2("{clock_index}");\n')
                 else:
-                    if len(moved) != len(base):
-                        problems.append(f"line {number}: {pin} table holds {len(base)} values for {len(moved)} loads")
-                    fitted = [value + shift for value, shift in zip(base, moved)]
-                out.append(head + ",".join(f"{value:.5f}" for value in fitted) + tail)
+                    if len(moves["data"]) != len(base):
+                        problems.append(f"line {number}: {pin} table holds {len(base)} values for {len(moves['data'])} loads")
+                    table = [[value + data + clock for value, data in zip(base, moves["data"])] for clock in moves["clock"]]
+                    out.append(f'{indent}index_1("{clock_index}");\n')
+                    out.append(f'{indent}index_2("{loads}");\n')
+                out.append(f"{head[:-1]}{rows(table)}{tail[1:]}")
             pending = None
             shaped += 1
             continue
@@ -170,7 +214,7 @@ def main():
     for path, out in ((args.late, late), (args.early, early)):
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text("".join(out))
-    print(f"model_shape: {shaped} tables shaped over {points} points, {kept} not timed and kept; "
+    print(f"model_shape: {shaped} tables shaped over {points} data and {clock_points} clock points, {kept} not timed and kept; "
           f"{args.late.name}, {args.early.name}")
 
 

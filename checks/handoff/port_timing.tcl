@@ -3,7 +3,7 @@
 # Slack and arrival at every port, in plain OpenSTA
 # =============================================================================
 
-foreach name {HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_TOP HANDOFF_SDC HANDOFF_RESULT} {
+foreach name {HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_TOP HANDOFF_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "port_timing: $name is not set"
   }
@@ -104,47 +104,78 @@ proc clock_slack {port edge clock side} {
 set split_ports [env_list HANDOFF_SPLIT_PORTS]
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 
-sta::worst_slack_cmd max
-set result [open $::env(HANDOFF_RESULT) w]
-puts $result [join {port direction clock edge setup_slack hold_slack late_arrival early_arrival} \t]
-set iterator [[sta::top_instance] pin_iterator]
-set count 0
-while {[$iterator has_next]} {
-  set pin [$iterator next]
-  set direction [sta::pin_direction $pin]
-  if {$direction ni {input output}} continue
-  if {[sta::is_clock $pin]} continue
-  set name [get_full_name $pin]
-  set port [get_ports $name]
-  foreach edge {rise fall} {
-    set late [arrival $pin $edge max]
-    set early [arrival $pin $edge min]
-    if {$name in $split_ports} {
-      foreach clock $clocks {
-        puts $result [join [list $name $direction $clock $edge \
-          [clock_slack $port $edge $clock max] [clock_slack $port $edge $clock min] [number $late] [number $early]] \t]
+proc write_ports {path} {
+  global split_ports clocks
+  sta::worst_slack_cmd max
+  set result [open $path w]
+  puts $result [join {port direction clock edge setup_slack hold_slack late_arrival early_arrival} \t]
+  set iterator [[sta::top_instance] pin_iterator]
+  set count 0
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    set direction [sta::pin_direction $pin]
+    if {$direction ni {input output}} continue
+    if {[sta::is_clock $pin]} continue
+    set name [get_full_name $pin]
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      set late [arrival $pin $edge max]
+      set early [arrival $pin $edge min]
+      if {$name in $split_ports} {
+        foreach clock $clocks {
+          puts $result [join [list $name $direction $clock $edge \
+            [clock_slack $port $edge $clock max] [clock_slack $port $edge $clock min] [number $late] [number $early]] \t]
+        }
+        continue
       }
-      continue
-    }
-    set setup [get_property $port slack_max_$edge]
-    set hold [get_property $port slack_min_$edge]
+      set setup [get_property $port slack_max_$edge]
+      set hold [get_property $port slack_min_$edge]
 
-    # An input with no check beyond it (a constant or an unused bit) gets a
-    # required time of zero, so its slack is minus its arrival. Slacks come
-    # in single precision, and a real check can come within a few fs of
-    # zero, so the test allows for the precision alone.
-    if {$direction eq "input" && [number $setup] ne "" && $late ne ""
-        && abs($setup + $late) < 1e-5 + 5e-7 * abs($late)} {
-      set setup ""
+      # An input with no check beyond it (a constant or an unused bit) gets a
+      # required time of zero, so its slack is minus its arrival. Slacks come
+      # in single precision, and a real check can come within a few fs of
+      # zero, so the test allows for the precision alone.
+      if {$direction eq "input" && [number $setup] ne "" && $late ne ""
+          && abs($setup + $late) < 1e-5 + 5e-7 * abs($late)} {
+        set setup ""
+      }
+      if {$direction eq "input" && [number $hold] ne "" && $early ne ""
+          && abs($hold - $early) < 1e-5 + 5e-7 * abs($early)} {
+        set hold ""
+      }
+      puts $result [join [list $name $direction * $edge [number $setup] [number $hold] [number $late] [number $early]] \t]
     }
-    if {$direction eq "input" && [number $hold] ne "" && $early ne ""
-        && abs($hold - $early) < 1e-5 + 5e-7 * abs($early)} {
-      set hold ""
-    }
-    puts $result [join [list $name $direction * $edge [number $setup] [number $hold] [number $late] [number $early]] \t]
+    incr count
   }
-  incr count
+  $iterator finish
+  close $result
+  puts "port_timing: $count ports in $path"
 }
-$iterator finish
-close $result
-puts "port_timing: $count ports in $::env(HANDOFF_RESULT)"
+
+# -----------------------------------------------------------------------------
+# Points
+# -----------------------------------------------------------------------------
+
+# A points file times the same session under several port conditions, each
+# applied on top of the last. A driving cell can't be taken off a port
+# again, so the file must set them in that order. Delays and arrivals are
+# found again from scratch at every point. A new set_load after a timing
+# update drops the parasitics of the output's net, so a point must not
+# change the loads of a session that holds a SPEF.
+proc point {path commands} {
+  uplevel #0 $commands
+  sta::delays_invalid
+  sta::arrivals_invalid
+  write_ports $path
+  incr ::points
+}
+
+set points 0
+if {[env_list HANDOFF_POINTS] ne ""} {
+  source $::env(HANDOFF_POINTS)
+} elseif {[env_list HANDOFF_RESULT] ne ""} {
+  point $::env(HANDOFF_RESULT) {}
+}
+if {!$points} {
+  error "port_timing: neither HANDOFF_RESULT nor a point in HANDOFF_POINTS"
+}
