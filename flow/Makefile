@@ -141,19 +141,18 @@ eco1-synth: platform
 
 # The release database (the eco variant's final one) is copied into the eco1
 # variant and changed there by scripts/eco1.tcl. scripts/eco1_route.py routes
-# the ECO's nets with every other wire held, scripts/eco1_splice.tcl puts
-# their wiring into the database, and ORFS's fill, final report and GDS steps
-# then run on it unchanged.
+# the ECO's nets with every other wire held and writes 5_2_route, and ORFS's
+# fill, final report and GDS steps then run on it unchanged.
 ECO1_RESULTS := $(BUILD)/results/asap7/warmouth_mtt/eco1
 ECO1_LOGS    := $(BUILD)/logs/asap7/warmouth_mtt/eco1
 ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
 # Rounds of the ECO's routing: each takes into the next the held nets that
-# its violations name, and most violations are settled within 24 passes.
-ECO1_ROUTE_ARGS := -droute_end_iter 24
+# its violations name, and the count stops falling within 16 passes.
+ECO1_ROUTE_ARGS := -droute_end_iter 16
 
 ECO1_PLACE_STAMP = $$(cat $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.json scripts/eco1.tcl scripts/eco_common.tcl \
 	| sha256sum | cut -c1-20)
-ECO1_STAMP       = $$(cat $(ECO1_RESULTS)/stamp_place scripts/eco1_route.py scripts/eco1_splice.tcl | sha256sum | cut -c1-20)
+ECO1_STAMP       = $$(cat $(ECO1_RESULTS)/stamp_place scripts/eco1_route.py | sha256sum | cut -c1-20)
 
 eco1-place: eco
 	@if [ -e $(ECO1_RESULTS)/5_1_grt.odb ] && [ "$$(cat $(ECO1_RESULTS)/stamp_place 2>/dev/null)" = "$(ECO1_PLACE_STAMP)" ]; then \
@@ -174,12 +173,11 @@ eco1: eco1-place
 		openroad -python -no_splash -exit scripts/eco1_route.py --odb $(ECO1_RESULTS)/5_1_grt.odb \
 			--nets $(ECO1_RESULTS)/eco1_record.tsv --start-def $(ECO_RESULTS)/6_final.def \
 			--extra $(ECO1_RESULTS)/eco1_extra_nets.txt --threads $(THREADS) --route-args "$(ECO1_ROUTE_ARGS)" \
-			--work $(ECO1_LOGS)/eco1_route --out $(ECO1_RESULTS)/eco1_nets.def > $(ECO1_LOGS)/5_2_eco1_route_$$round.log 2>&1; \
+			--work $(ECO1_LOGS)/eco1_route --out $(ECO1_RESULTS)/5_2_route.odb > $(ECO1_LOGS)/5_2_eco1_route_$$round.log 2>&1; \
 		status=$$?; grep 'eco1_route' $(ECO1_LOGS)/5_2_eco1_route_$$round.log; \
 		[ $$status = 3 ] || break; \
 	done; \
 	[ $$status = 0 ] || { echo "eco1: the ECO's nets did not route clean"; exit 1; }; \
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco1_splice.tcl RUN_LOG_NAME_STEM=5_2_eco1_splice && \
 	$(ECO1_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	echo "$(ECO1_STAMP)" > $(ECO1_RESULTS)/stamp
 

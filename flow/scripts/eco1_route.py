@@ -3,10 +3,11 @@
 # Detailed routing of the ECO's nets alone
 # =============================================================================
 
-# Every net that the ECO left routed is held as special wiring, so the router
-# sees it as fixed and can neither move it nor rip it up. The router then
-# routes only the ECO's nets, and their wiring is written as a DEF of those
-# nets for the release database.
+# In this scratch copy, every net that the ECO left routed is replaced by a
+# special net of the same name that holds its wiring and no pin, so the
+# router sees the wires as fixed and can neither move nor rip them up.
+# (Special nets that kept their pins stopped the router when it wrote its
+# access points.) The router then routes only the ECO's nets.
 
 import argparse
 import re
@@ -60,17 +61,17 @@ def read_patches(path, tech):
 
 
 def hold(net, patches):
-    wire = net.getWire()
-    shapes = held_shapes(wire) + patches.get(net.getName().replace("\\", ""), [])
-    swire = odb.dbSWire.create(net, "ROUTED")
+    shapes = held_shapes(net.getWire()) + patches.get(net.getName().replace("\\", ""), [])
+    block, name = net.getBlock(), net.getName()
+    odb.dbNet.destroy(net)
+    holder = odb.dbNet.create(block, name)
+    holder.setSpecial()
+    swire = odb.dbSWire.create(holder, "ROUTED")
     for shape in shapes:
         if shape[0] == "via":
             odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
         else:
             odb.dbSBox.create(swire, *shape[1:], "NONE")
-    odb.dbWire.destroy(wire)
-    net.clearGuides()
-    net.setSpecial()
     return len(shapes)
 
 
@@ -85,7 +86,7 @@ def main():
     parser.add_argument("--nets", required=True, help="the ECO's record, whose net rows are routed")
     parser.add_argument("--start-def", required=True, help="DEF of the start database, for its patches")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--out", required=True, help="DEF of the routed ECO nets")
+    parser.add_argument("--out", required=True, help="the database with the ECO's nets routed")
     parser.add_argument("--extra", required=True,
                         help="held nets that an earlier round found in a violation, routed anew too")
     parser.add_argument("--threads", type=int, default=8)
@@ -116,7 +117,7 @@ def main():
     patches = read_patches(args.start_def, block.getDb().getTech())
     print(f"eco1_route: patches of {len(patches)} nets read in {time.time() - start:.0f} s")
     held, shapes, unrouted, held_names = 0, 0, [], set()
-    for net in block.getNets():
+    for net in list(block.getNets()):
         if net.isSpecial():
             continue
         if net.getName() in extra and net.getWire() is not None:
@@ -130,10 +131,10 @@ def main():
             if net.getITermCount() + net.getBTermCount() > 1:
                 unrouted.append(net.getName())
             continue
+        held_names.add(net.getName())
         shapes += hold(net, patches)
         held += 1
-        held_names.add(net.getName())
-    print(f"eco1_route: {held} nets held as special wiring ({shapes} shapes) in {time.time() - start:.0f} s; "
+    print(f"eco1_route: {held} nets held as fixed wiring ({shapes} shapes) in {time.time() - start:.0f} s; "
           f"{len(routed) - len(extra)} ECO nets and {len(extra)} nets of earlier violations to route")
     if unrouted:
         print(f"eco1_route: {len(unrouted)} nets with pins are neither routed nor the ECO's: {unrouted[:5]}",
@@ -162,29 +163,36 @@ def main():
     if open_nets:
         print(f"eco1_route: {len(open_nets)} ECO nets have no wire after routing: {open_nets[:5]}", file=sys.stderr)
         return 1
-    design.evalTclString(f"write_def {args.work}/eco1_route.def")
-
-    text = open(f"{args.work}/eco1_route.def").read()
-    nets = def_section(text, "NETS")
-    kept = []
-    for entry in re.findall(r"^ *- .*?;\n", nets, re.S | re.M):
-        name = entry.split()[1]
-        if name in routed:
-            kept.append(entry)
-    found = {entry.split()[1] for entry in kept}
-    missing = sorted(routed - found)
-    if missing:
-        print(f"eco1_route: {len(missing)} ECO nets are not in the routed DEF: {missing[:5]}", file=sys.stderr)
+    # The routed wires go into a fresh copy of the database, whose other
+    # nets keep their own. The router's wires hold no pin reference, so
+    # dbWire::append copies them between the two copies.
+    base = odb.dbDatabase.create()
+    odb.read_db(base, args.odb)
+    target_block = base.getChip().getBlock()
+    copied = 0
+    for name in sorted(routed):
+        source = block.findNet(name)
+        target = target_block.findNet(name)
+        if source is None or target is None:
+            print(f"eco1_route: net {name} is missing from a copy", file=sys.stderr)
+            return 1
+        if target.getWire() is not None:
+            if name not in extra:
+                print(f"eco1_route: ECO net {name} is routed in the database already", file=sys.stderr)
+                return 1
+            odb.dbWire.destroy(target.getWire())
+        if source.getWire() is None:
+            continue
+        odb.dbWire.create(target).append(source.getWire())
+        copied += 1
+    unrouted = [net.getName() for net in target_block.getNets()
+                if not net.isSpecial() and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
+    if unrouted:
+        print(f"eco1_route: {len(unrouted)} nets are not routed: {unrouted[:5]}", file=sys.stderr)
         return 1
-    header = text[:text.index("\nCOMPONENTS ")] if "\nCOMPONENTS " in text else text[:text.index("\nNETS ")]
-    header = re.sub(r"^(COMPONENTS|PINS|SPECIALNETS|BLOCKAGES|ROWS|TRACKS|GCELLGRID)[^\n]*\n.*?^END \1\n", "",
-                    header, flags=re.S | re.M)
-    header = "\n".join(line for line in header.split("\n")
-                       if not re.match(r"^(ROW|TRACKS|GCELLGRID|COMPONENTMASKSHIFT) ", line))
-    with open(args.out, "w") as out:
-        out.write(header.rstrip("\n") + "\n\n")
-        out.write(f"NETS {len(kept)} ;\n{''.join(kept)}END NETS\n\nEND DESIGN\n")
-    print(f"eco1_route: {len(kept)} routed ECO nets written to {args.out}")
+    odb.write_db(base, args.out)
+    print(f"eco1_route: {copied} nets routed into the release wiring, {len(extra)} of them held at first; "
+          f"written to {args.out}")
     return 0
 
 
