@@ -32,23 +32,10 @@ eco1-src:
 ECO1_RESULTS := $(CURDIR)/build/flow/results/asap7/warmouth_mtt/eco1
 ECO1_BUILD   := $(CURDIR)/build/eco1
 
-.PHONY: eco1 eco1-frozen update-eco1-frozen eco1-checks test-eco1-checks
+.PHONY: eco1 eco1-checks test-eco1-checks
 
 eco1: eco1-src
 	$(MAKE) -C flow eco1-synth eco1 THREADS=$(THREADS)
-	$(MAKE) eco1-frozen
-
-# The [frozen] table names the fillers that the ECO took out. It is built
-# under build/eco1, and the committed copy in signoff/ is renewed only by
-# update-eco1-frozen; sign-off compares the two.
-eco1-frozen:
-	mkdir -p $(ECO1_BUILD)
-	$(PYTHON) eco/frozen_table.py $(ECO1_RESULTS)/eco1_record.tsv --out $(ECO1_BUILD)/frozen.toml
-	@cmp -s $(ECO1_BUILD)/frozen.toml signoff/warmouth_mtt_eco1_frozen.toml || \
-		echo "eco1-frozen: signoff/warmouth_mtt_eco1_frozen.toml differs from the ECO's; make update-eco1-frozen"
-
-update-eco1-frozen: eco1-frozen
-	cp $(ECO1_BUILD)/frozen.toml signoff/warmouth_mtt_eco1_frozen.toml
 
 # -----------------------------------------------------------------------------
 # Own checks of the ECO

@@ -7,7 +7,7 @@
 # copy of the release's sources), the patched RTL synthesized once for the
 # equivalence, and the ECO's database, made from the release database by
 # flow/scripts/eco1.tcl
-include = ["signoff/warmouth_mtt_eco1.limits.toml", "signoff/power_sources.toml", "signoff/warmouth_mtt_eco1_frozen.toml"]
+include = ["signoff/warmouth_mtt_eco1.limits.toml", "signoff/power_sources.toml"]
 design  = "eco/design.json"
 
 # -----------------------------------------------------------------------------
@@ -32,6 +32,20 @@ odb   = "build/flow/results/asap7/warmouth_mtt/eco1/6_final.odb"
 gds   = "build/flow/results/asap7/warmouth_mtt/eco1/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Against the release database
+# -----------------------------------------------------------------------------
+
+# The sign-off tool does not count the fillers taken out under the new cells
+# as changes of placement, so only the new flops, which are new sinks of the
+# tree, are exceptions.
+[frozen]
+start  = "build/flow/results/asap7/warmouth_mtt/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_counters/fault_offset_seen*", "u_counters/info_offset*", "u_cdc/access_hold_offset_reg",
+          "u_cdc/counter_offset_reg"]
+reason = "the ECO's 42 scan flops hang on the leaves of the clock gates that serve their neighbours (fault_event_clk, info_clk, access_hold_clk, counter_clk), so they are new sinks of the tree; no start cell moves and the rest of the tree is kept"
+
+# -----------------------------------------------------------------------------
 # Generated views
 # -----------------------------------------------------------------------------
 
@@ -39,11 +53,6 @@ gds   = "build/flow/results/asap7/warmouth_mtt/eco1/6_final.gds"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built     = "build/layout/power_sources.toml"
-
-# The [frozen] table with the fillers that the ECO took out
-[[rebuilt]]
-committed = "signoff/warmouth_mtt_eco1_frozen.toml"
-built     = "build/eco1/frozen.toml"
 
 # -----------------------------------------------------------------------------
 # SRAMs

@@ -336,6 +336,68 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend filler_spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
+
+# Wires of the release on M1, and its vias from M1, may cross the fillers,
+# since the fillers were placed after routing. A new cell there would short
+# its pins to them, so their spans, with a margin, are taken out of the free
+# sites. The decoder gives no patch's extent, so a patch counts as its point
+# with the wider margin.
+set m1_margin    60
+set patch_margin 150
+set blocked [dict create]
+set row_ys [lsort -integer [dict keys $row_of]]
+proc block_span {x0 y0 x1 y1 margin} {
+  foreach y $::row_ys {
+    if {$y > $y1 + $margin} break
+    if {$y + $::row_height < $y0 - $margin} continue
+    dict lappend ::blocked $y [list [expr {min($x0, $x1) - $margin}] [expr {max($x0, $x1) + $margin}]]
+  }
+}
+set decoder [odb::dbWireDecoder]
+set m1_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch -- $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      }
+      4 - 5 {
+        set point [lrange [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$layer eq "M1"} {
+          if {[llength $last]} {
+            block_span {*}$last {*}$point $m1_margin
+          } else {
+            block_span {*}$point {*}$point $m1_margin
+          }
+          incr m1_shapes
+        }
+        set last $point
+      }
+      6 - 7 {
+        set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "M1" && [llength $last]} {
+          block_span {*}$last {*}$last $m1_margin
+          incr m1_shapes
+        }
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      }
+      8 {
+        if {$layer eq "M1" && [llength $last]} {
+          block_span {*}$last {*}$last $patch_margin
+          incr m1_shapes
+        }
+      }
+    }
+  }
+}
+puts "eco1: $m1_shapes M1 wires, patches and vias of the release kept clear"
+
 dict for {y spans} $filler_spans {
   set runs {}
   foreach span [lsort -integer -index 0 $spans] {
@@ -344,6 +406,22 @@ dict for {y spans} $filler_spans {
       lset runs end 1 $x1
     } else {
       lappend runs [list $x0 $x1]
+    }
+  }
+  if {[dict exists $blocked $y]} {
+    foreach cut [lsort -integer -index 0 [dict get $blocked $y]] {
+      lassign $cut c0 c1
+      set kept {}
+      foreach run $runs {
+        lassign $run x0 x1
+        if {$x1 <= $c0 || $x0 >= $c1} {
+          lappend kept $run
+          continue
+        }
+        if {$x0 < $c0} { lappend kept [list $x0 $c0] }
+        if {$x1 > $c1} { lappend kept [list $c1 $x1] }
+      }
+      set runs $kept
     }
   }
   dict set free $y $runs
