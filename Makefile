@@ -48,9 +48,10 @@ coverage:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The same on ECO 1's patched copy of the sources
+# Lock, design, bench and mutants on ECO 1's patched copy of the sources;
+# its coverage is judged by make signoff
 eco1-function: eco1-src test-eco1-src
-	signoff run signoff/warmouth_mtt_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/warmouth_mtt_eco1.toml -j $(THREADS) --only lock,design,bench,mutants \
 		--out build/signoff/eco1_function
 
 # -----------------------------------------------------------------------------

@@ -45,6 +45,24 @@ except = ["u_counters/fault_offset_seen*", "u_counters/info_offset*", "u_cdc/acc
           "u_cdc/counter_offset_reg"]
 reason = "the ECO's 42 scan flops hang on the leaves of the clock gates that serve their neighbours (fault_event_clk, info_clk, access_hold_clk, counter_clk), so they are new sinks of the tree; no start cell moves and the rest of the tree is kept"
 
+# The ECO's own targets, from its plan (specification, section 13)
+
+# New cells go into free sites only, so that the release's routing stands
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Twice the plan's 153 cells, for hold repair and what the plan missed
+[[goal]]
+figure = "cells_added"
+max    = 306
+
+# Twice the plan's 242 new or rewired nets, for the held nets that routing
+# has to take on
+[[goal]]
+figure = "nets_rerouted"
+max    = 484
+
 # -----------------------------------------------------------------------------
 # Generated views
 # -----------------------------------------------------------------------------
