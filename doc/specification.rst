@@ -822,9 +822,13 @@ NAND3 of the three QN outputs) and bit 1 gains it (B2 OR AND3 of them).
 -------------------------------
 
 The filler cells cover exactly the free sites of the release database. Each
-new cell is placed where fillers span its width, nearest to the centre of
-the cells that it connects (for the registers, the registers of the same
-function), and only the fillers under it are removed. No start cell moves.
+new cell is placed where fillers span its width and one site on either side,
+nearest to the centre of the cells that it connects (for the registers, the
+registers of the same function), and only the fillers under it are removed.
+No start cell moves. The fillers were placed after routing, so the release's
+wires cross them. A new cell keeps clear of the release's M1 wires, patches
+and V1 vias, and a scan flop, which has M2 inside, of its M2 wires and via
+landings as well, since either would short to the cell's own metal.
 The registers hang on the leaves of the clock gates that serve their
 neighbours in function (``fault_event_clk``, ``info_clk``,
 ``access_hold_clk``, ``counter_clk``), shared so that each leaf of a gate has
@@ -839,8 +843,16 @@ Every start cell and every net that the ECO does not rewire is held
 (dont_touch) while hold is repaired, so repair touches only new and changed
 nets. Setup is not repaired, because the new paths have over 400 ps of
 slack in the global-route estimate. The wires of every new or rewired net
-and of every net on a new cell are removed, the changed nets are routed
-globally in incremental mode, and detailed routing keeps the other wires.
-The planned counts are 153 cells and, with the nets on their pins, 242 new
-or rewired nets; hold repair and the filler cells that close the gaps come
-on top.
+and of every net on a new cell are removed, and the changed nets are routed
+globally in incremental mode.
+
+Detailed routing runs on a scratch copy of the database, in which the
+wiring of every other net is turned into routing obstructions and the net
+is removed, so that the router can neither move nor rip up a wire of the
+release. The router's wires of the ECO's nets are then appended to the
+release wiring. A violation that the router cannot settle against the
+obstructions names the held nets there, which are routed anew with the
+ECO's nets in the next round, up to five rounds. The planned counts are 153
+cells and, with the nets on their pins, 242 new or rewired nets. Hold
+repair and the held nets that routing has to take on come on top, and the
+fillers that close the gaps are not counted.

@@ -346,11 +346,23 @@ set m1_margin    60
 set patch_margin 150
 set blocked [dict create]
 set row_ys [lsort -integer [dict keys $row_of]]
+set row_base [lindex $row_ys 0]
+proc rows_of {y0 y1} {
+  set first [expr {max(0, int(floor(($y0 - $::row_base) / double($::row_height))))}]
+  set last  [expr {min([llength $::row_ys] - 1, int(floor(($y1 - $::row_base) / double($::row_height))))}]
+  return [lrange $::row_ys $first $last]
+}
 proc block_span {x0 y0 x1 y1 margin} {
-  foreach y $::row_ys {
-    if {$y > $y1 + $margin} break
-    if {$y + $::row_height < $y0 - $margin} continue
+  foreach y [rows_of [expr {min($y0, $y1) - $margin}] [expr {max($y0, $y1) + $margin}]] {
     dict lappend ::blocked $y [list [expr {min($x0, $x1) - $margin}] [expr {max($x0, $x1) + $margin}]]
+  }
+}
+set m2_margin    40
+set m2_boxes [dict create]
+proc keep_m2 {x0 y0 x1 y1} {
+  foreach y [rows_of [expr {$y0 - $::m2_margin}] [expr {$y1 + $::m2_margin}]] {
+    dict lappend ::m2_boxes $y [list [expr {$x0 - $::m2_margin}] [expr {$y0 - $::m2_margin}] \
+      [expr {$x1 + $::m2_margin}] [expr {$y1 + $::m2_margin}]]
   }
 }
 set decoder [odb::dbWireDecoder]
@@ -368,6 +380,11 @@ foreach net [$block getNets] {
       }
       4 - 5 {
         set point [lrange [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$layer eq "M2"} {
+          set from [expr {[llength $last] ? $last : $point}]
+          keep_m2 [expr {min([lindex $from 0], [lindex $point 0]) - 9}] [expr {min([lindex $from 1], [lindex $point 1]) - 9}] \
+            [expr {max([lindex $from 0], [lindex $point 0]) + 9}] [expr {max([lindex $from 1], [lindex $point 1]) + 9}]
+        }
         if {$layer eq "M1"} {
           if {[llength $last]} {
             block_span {*}$last {*}$point $m1_margin
@@ -381,6 +398,10 @@ foreach net [$block getNets] {
       6 - 7 {
         set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
         set bottom [[$via getBottomLayer] getName]
+        if {[llength $last] && ($bottom eq "M1" || $bottom eq "M2")} {
+          lassign $last x y
+          keep_m2 [expr {$x - 30}] [expr {$y - 30}] [expr {$x + 30}] [expr {$y + 30}]
+        }
         if {$bottom eq "M1" && [llength $last]} {
           block_span {*}$last {*}$last $m1_margin
           incr m1_shapes
@@ -388,6 +409,10 @@ foreach net [$block getNets] {
         set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
       }
       8 {
+        if {$layer eq "M2" && [llength $last]} {
+          lassign $last x y
+          keep_m2 [expr {$x - 100}] [expr {$y - 100}] [expr {$x + 100}] [expr {$y + 100}]
+        }
         if {$layer eq "M1" && [llength $last]} {
           block_span {*}$last {*}$last $patch_margin
           incr m1_shapes
@@ -397,6 +422,47 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1: $m1_shapes M1 wires, patches and vias of the release kept clear"
+
+# The scan flops carry M2 inside, which must keep clear of the release's M2
+# wires and via landings as well
+proc master_m2 {master} {
+  set boxes {}
+  foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "M2"} {
+      lappend boxes [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc m2_clear {master x y orient} {
+  set height [$master getHeight]
+  if {![dict exists $::m2_boxes $y]} { return 1 }
+  foreach box [master_m2 $master] {
+    lassign $box bx0 by0 bx1 by1
+    if {$orient eq "MX"} {
+      lassign [list [expr {$height - $by1}] [expr {$height - $by0}]] by0 by1
+    }
+    set bx0 [expr {$x + $bx0}]
+    set bx1 [expr {$x + $bx1}]
+    set by0 [expr {$y + $by0}]
+    set by1 [expr {$y + $by1}]
+    foreach wire [dict get $::m2_boxes $y] {
+      lassign $wire wx0 wy0 wx1 wy1
+      if {$bx0 < $wx1 && $bx1 > $wx0 && $by0 < $wy1 && $by1 > $wy0} { return 0 }
+    }
+  }
+  return 1
+}
 
 dict for {y spans} $filler_spans {
   set runs {}
@@ -432,28 +498,41 @@ puts "eco1: [dict size $free] rows with free sites"
 set fillers_removed {}
 
 proc eco_place {inst tx ty} {
-  set width [[$inst getMaster] getWidth]
-  set best {}
-  set best_cost 1e18
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set has_m2 [llength [master_m2 $master]]
+  set candidates {}
   set reach [expr {40 * $::row_height}]
   dict for {y runs} $::free {
     set dy [expr {abs($y + $::row_height / 2.0 - $ty)}]
-    if {$dy > $reach || $dy > $best_cost} continue
+    if {$dy > $reach} continue
     lassign [dict get $::row_of $y] origin site
     foreach run $runs {
       lassign $run x0 x1
       set x0 [expr {$x0 + $site}]
       set x1 [expr {$x1 - $site}]
       if {$x1 - $x0 < $width} continue
+      set first [expr {$origin + int(ceil(($x0 - $origin) / double($site))) * $site}]
       set x [expr {min(max($tx - $width / 2.0, $x0), $x1 - $width)}]
       set x [expr {$origin + int(ceil(($x - $origin) / double($site))) * $site}]
       if {$x + $width > $x1} { set x [expr {$x - $site}] }
       if {$x < $x0} continue
-      set cost [expr {abs($x + $width / 2.0 - $tx) + $dy}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $y $x]
+      set positions [list $x]
+      if {$has_m2} {
+        for {set other $first} {$other + $width <= $x1} {incr other $site} { lappend positions $other }
       }
+      foreach x $positions {
+        lappend candidates [list [expr {abs($x + $width / 2.0 - $tx) + $dy}] $y $x]
+      }
+    }
+  }
+  set best {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate cost y x
+    if {!$has_m2 || [m2_clear $master $x $y [lindex [dict get $::row_of $y] 2]]} {
+      set best [list $y $x]
+      set best_cost $cost
+      break
     }
   }
   if {![llength $best]} { eco_fail "no free sites near [$inst getName]" }

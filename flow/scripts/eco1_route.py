@@ -3,11 +3,15 @@
 # Detailed routing of the ECO's nets alone
 # =============================================================================
 
-# In this scratch copy, every net that the ECO left routed is replaced by a
-# special net of the same name that holds its wiring and no pin, so the
-# router sees the wires as fixed and can neither move nor rip them up.
-# (Special nets that kept their pins stopped the router when it wrote its
-# access points.) The router then routes only the ECO's nets.
+# In this scratch copy, the wiring of every net that the ECO left routed
+# becomes routing obstructions and the net itself goes, so the router can
+# neither move nor rip up those wires. (Special nets that kept their pins
+# stopped the router when it wrote its access points, and the router let
+# vias overlap the wires of pinless special nets.) The router then routes
+# only the ECO's nets.
+
+GRID = 2000
+REACH = 100
 
 import argparse
 import re
@@ -60,18 +64,25 @@ def read_patches(path, tech):
     return patches
 
 
-def hold(net, patches):
+def hold(net, patches, grid):
     shapes = held_shapes(net.getWire()) + patches.get(net.getName().replace("\\", ""), [])
     block, name = net.getBlock(), net.getName()
-    odb.dbNet.destroy(net)
-    holder = odb.dbNet.create(block, name)
-    holder.setSpecial()
-    swire = odb.dbSWire.create(holder, "ROUTED")
     for shape in shapes:
         if shape[0] == "via":
-            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
+            box = shape[1].getBBox()
+            x0, y0 = shape[2] + box.xMin(), shape[3] + box.yMin()
+            x1, y1 = shape[2] + box.xMax(), shape[3] + box.yMax()
+            top = shape[1].getTopLayer()
+            layers = [top, top.getLowerLayer(), shape[1].getBottomLayer()]
         else:
-            odb.dbSBox.create(swire, *shape[1:], "NONE")
+            layers = [shape[1]]
+            x0, y0, x1, y1 = shape[2:]
+        for layer in layers:
+            odb.dbObstruction.create(block, layer, x0, y0, x1, y1)
+            for gx in range(x0 // GRID, x1 // GRID + 1):
+                for gy in range(y0 // GRID, y1 // GRID + 1):
+                    grid.setdefault((layer.getName(), gx, gy), []).append((x0, y0, x1, y1, name))
+    odb.dbNet.destroy(net)
     return len(shapes)
 
 
@@ -91,6 +102,7 @@ def main():
                         help="held nets that an earlier round found in a violation, routed anew too")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--route-args", default="")
+    parser.add_argument("--scratch", help="write the routed scratch copy here")
     args = parser.parse_args()
 
     routed = set()
@@ -116,7 +128,7 @@ def main():
     start = time.time()
     patches = read_patches(args.start_def, block.getDb().getTech())
     print(f"eco1_route: patches of {len(patches)} nets read in {time.time() - start:.0f} s")
-    held, shapes, unrouted, held_names = 0, 0, [], set()
+    held, shapes, unrouted, held_names, grid = 0, 0, [], set(), {}
     for net in list(block.getNets()):
         if net.isSpecial():
             continue
@@ -132,9 +144,9 @@ def main():
                 unrouted.append(net.getName())
             continue
         held_names.add(net.getName())
-        shapes += hold(net, patches)
+        shapes += hold(net, patches, grid)
         held += 1
-    print(f"eco1_route: {held} nets held as fixed wiring ({shapes} shapes) in {time.time() - start:.0f} s; "
+    print(f"eco1_route: {held} nets held as obstructions ({shapes} shapes) in {time.time() - start:.0f} s; "
           f"{len(routed) - len(extra)} ECO nets and {len(extra)} nets of earlier violations to route")
     if unrouted:
         print(f"eco1_route: {len(unrouted)} nets with pins are neither routed nor the ECO's: {unrouted[:5]}",
@@ -148,9 +160,20 @@ def main():
     report = open(f"{args.work}/eco1_route_drc.rpt").read()
     violations = report.count("violation type:")
     if violations:
+        # A violation against an obstruction names no net, so the held nets
+        # are found by the wires they had there.
         against = set()
-        for sources in re.findall(r"srcs:(.*)", report):
-            against |= set(re.findall(r"net:(\S+)", sources)) & held_names
+        pattern = (r"srcs:(.*)\n\s*bbox = \(\s*([\d.]+),\s*([\d.]+)\) - \(\s*([\d.]+),\s*([\d.]+)\) "
+                   r"on Layer (\S+)")
+        dbu = block.getDbUnitsPerMicron()
+        for sources, x0, y0, x1, y1, layer in re.findall(pattern, report):
+            x0, y0 = (int(round(float(value) * dbu)) - REACH for value in (x0, y0))
+            x1, y1 = (int(round(float(value) * dbu)) + REACH for value in (x1, y1))
+            for gx in range(x0 // GRID, x1 // GRID + 1):
+                for gy in range(y0 // GRID, y1 // GRID + 1):
+                    for bx0, by0, bx1, by1, name in grid.get((layer, gx, gy), []):
+                        if bx0 < x1 and bx1 > x0 and by0 < y1 and by1 > y0:
+                            against.add(name)
         print(f"eco1_route: {violations} violations left, {len(against)} held nets in them")
         if not against:
             return 1
@@ -163,6 +186,9 @@ def main():
     if open_nets:
         print(f"eco1_route: {len(open_nets)} ECO nets have no wire after routing: {open_nets[:5]}", file=sys.stderr)
         return 1
+    if args.scratch:
+        odb.write_db(block.getDb(), args.scratch)
+
     # The routed wires go into a fresh copy of the database, whose other
     # nets keep their own. The router's wires hold no pin reference, so
     # dbWire::append copies them between the two copies.
