@@ -44,7 +44,7 @@ leans on the sign-off helper, or if the SPEF names pins or nets that the
 netlist lacks (the SPEF reader's warnings in the timing views' sessions).
 ``make views`` then runs the view checks of sections 2, 6, 7 and 8 and their
 tests on bad inputs, and writes three records: the clock tree's slew
-(section 3), the timing views away from the hand-off conditions and the
+(section 3), the timing views between their fit conditions and the
 model writer's treatment of derates (section 2.2). The last two failure
 conditions were seen to fail, on an SDC with the command indented and on
 the base variant's netlist read with the ECO's SPEF, which gave 11,897 of
@@ -156,25 +156,36 @@ from the netlist, the SPEF and the hand-off SDC of section 2.1, because
 aside (at ``func`` SS, a skeleton written with the derates and one written
 without them hold the same 3,910 tables, as ``make model-writer-derates``
 records), it writes one clock-to-output table for each output from the late
-paths, and its check arcs are scalars.
-Its ports, arcs and output load tables are kept as a skeleton, which is
-then fitted to the routed block's derated flat timing in two steps.
+paths, its check arcs are scalars, and none of its arcs depends on the
+transition at the clock pin. Its ports, arcs and output load tables are
+kept as a skeleton, which is then fitted to the routed block's derated flat
+timing in two steps.
 
 1. Shape (``checks/handoff/model_shape.py``). The block and the skeleton are
-   timed at seven points, each with one ideal transition on every data
-   input (5 to 320 ps) and one load on every output (1.44 to 92.16 fF).
-   Each index of a clock-to-output table moves by what the skeleton gives
-   over the block at its load, and each check becomes a table over the
-   constrained pin's transition. The output pin's own capacitance, which
-   the skeleton sets to the internal net's load, counts on the load axis.
-2. Fit (``checks/handoff/model_liberty.py``). At the hand-off conditions
-   (a ``BUFx4`` driver on every input and 10 fF on every output), each arc
-   of the shaped views moves by the slack that it gives over the block,
-   plus a guard of 0.5 ps, so that no port is optimistic after rounding.
+   timed at seven data points, each with one ideal transition on every data
+   input (5 to 320 ps) and one load on every output (1.44 to 92.16 fF), the
+   clock ports being driven as in the hand-off SDC. They are also timed at
+   seven clock points, each with one ideal transition on both clock ports
+   (5 to 320 ps) and 20 ps on every data input. Each index of a
+   clock-to-output table moves by what the skeleton gives over the block at
+   its load, and each check becomes a table over the constrained pin's
+   transition. Every arc also gets an index over the clock pin's transition
+   (``related_pin_transition`` for a check, ``input_net_transition`` for a
+   clock-to-output table), which moves by what the skeleton gives over the
+   block at each clock point. The two moves are added. The output pin's own
+   capacitance, which the skeleton sets to the internal net's load, counts
+   on the load axis.
+2. Fit (``checks/handoff/model_liberty.py``). The shaped views and the block
+   are timed at three fit conditions: the hand-off SDC (a ``BUFx4`` driver
+   on every input and 10 fF on every output), and the same SDC with a
+   ``BUFx2`` and with a ``BUFx12f`` driver on every input. Each arc moves by
+   the largest slack that it gives over the block at any of them, plus a
+   guard of 0.5 ps, so that no port is optimistic after rounding. What is
+   left is the spread over the three conditions.
 
 This was chosen over an interface logic model because the views stay single
-Liberty cells that any STA tool reads, the fit is exact at the hand-off
-conditions by construction, and the shape keeps the error small away from
+Liberty cells that any STA tool reads, the fit is exact at the fit
+conditions by construction, and the shape keeps the error small between
 them. An interface logic model was not built.
 
 ``rst_core_n``, ``rst_fabric_n`` and ``scan_en`` reach both clocks and are
@@ -184,33 +195,98 @@ hold no clock latency. The top level must keep the same constraint on
 them. Under an ordinary clocked check they would be pessimistic by the
 block's clock latency (about 330 ps at SS).
 
+The clock points and the fit over three drivers were added after views
+fitted at the hand-off conditions alone, with one-dimensional tables, were
+timed against the block with other drivers and loads. At ``func`` SS they
+were up to 9.3 ps optimistic on input hold with a ``BUFx2`` driver and
+20 fF, and up to 7.8 ps optimistic on input setup with a ``BUFx12f`` driver
+and 2 fF, both on ``hrd_rsp_valid``. The causes were separated by changing
+the driver on the clock ports alone, with 10 fF kept on the outputs, and on
+the data inputs alone, with the off-point's load on the outputs, and by
+running both with the resistance of the changed ports' nets scaled by
+10\ :sup:`-4` in the SPEF, which leaves each net as one lumped load. The
+table below gives, at ``func`` SS, the largest gain in optimism over the
+same views at the hand-off conditions, in ps, for the side that each
+driver makes optimistic.
+
+===================================  ==========  ==========  ===========  ===========
+Driver changed on                    Input hold  Late clock  Input setup  Early clock
+                                     ``BUFx2``   to output   ``BUFx12f``  to output
+                                                 ``BUFx2``                ``BUFx12f``
+===================================  ==========  ==========  ===========  ===========
+Every input                          9.8         7.5         8.3          5.6
+Clock ports alone                    7.4         7.4         5.4          5.4
+Clock ports alone, nets lumped       7.7         7.7         5.9          5.9
+Data inputs alone                    2.4         0.5         3.9          0.3
+Data inputs alone, nets lumped       0.9         0.5         0.9          0.3
+===================================  ==========  ==========  ===========  ===========
+
+Most of the error comes with the clock ports' driver and stays when their
+nets are lumped, so it is not the clock net's resistance. It is the
+transition at the clock pin, which the one-dimensional arcs did not index
+and on which the block's clock root buffer depends. At SS the early delay
+of ``clkbuf_0_clk_core`` (``BUFx24``) is 36.1 ps with the ``BUFx4`` driver,
+41.6 ps with ``BUFx2`` and 30.9 ps with ``BUFx12f``. The clock points remove
+this share. The rest comes with the data inputs' driver and falls from 3.9
+to 0.9 ps when their nets are lumped. It is the lumped input pin
+capacitance of the skeleton (18.9 fF on ``hrd_rsp_valid``), behind which the
+layout's net shields part of its load, so that the top level's driver gets
+another delay than it has in the layout. The fit over the three drivers
+covers it. A pin capacitance chosen for each side was not built, because
+with the fit held at ``BUFx4`` a lower value in the late view moves the
+weak and the strong driver's error in opposite directions, and so trades
+the one driver's optimism for the other's.
+
 ``make model-check`` times both views of each mode and corner in a wrapper
 that holds the block as one cell, against the routed block's derated flat
 timing (netlist, SPEF, kit Liberty and hand-off SDC), at every port and on
-each edge. It compares the setup and hold slack of each input and the
-setup and hold slack of each output, which its late and early
-clock-to-output set. It fails on optimism over 1 ps, which is taken as
-rounding, or on pessimism over 23.5 ps, 2% of the ``clk_core`` period. The
-results on the release database (run clean5) are listed below. Each entry
-gives the worst optimism and the worst pessimism over all ports and both
-edges, in ps.
+each edge. It does so at the hand-off conditions and at two off-points: the
+hand-off SDC with a ``BUFx2`` driver on every input and 20 fF on every
+output, and with a ``BUFx12f`` driver and 2 fF. It compares the setup and
+hold slack of each input and the setup and hold slack of each output, which
+its late and early clock-to-output set. It fails if any mode, corner or
+condition gives optimism over 1 ps, which is taken as rounding, or
+pessimism over 23.5 ps, 2% of the ``clk_core`` period. The results on the
+release 1.1 database, views made by ``make handoff-models``, are listed
+below. Each entry gives the worst optimism and the worst pessimism over all
+ports and both edges, in ps.
 
-======  ======  ==============  ==============  =================  =================
-Mode    Corner  Input setup     Input hold      Late clock-to-     Early clock-to-
-                                                output             output
-======  ======  ==============  ==============  =================  =================
-func    SS      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
-func    TT      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
-func    FF      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
-shift   SS      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
-shift   TT      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
-shift   FF      0.0 / 0.5       0.0 / 0.5       0.0 / 0.5          0.0 / 0.5
-======  ======  ==============  ==============  =================  =================
+======  ======  =================  ============  ============  ============  ============
+Mode    Corner  Conditions         Input setup   Input hold    Late clock    Early clock
+                                                               to output     to output
+======  ======  =================  ============  ============  ============  ============
+func    SS      Hand-off           0.0 / 3.2     0.0 / 3.0     0.0 / 1.1     0.0 / 2.6
+func    SS      ``BUFx2``, 20 fF   0.0 / 4.1     0.0 / 0.5     0.0 / 1.7     0.2 / 1.0
+func    SS      ``BUFx12f``, 2 fF  0.0 / 4.1     0.0 / 6.9     0.0 / 1.8     0.0 / 4.2
+func    TT      Hand-off           0.0 / 3.3     0.0 / 3.3     0.0 / 1.0     0.0 / 2.0
+func    TT      ``BUFx2``, 20 fF   0.0 / 5.1     0.0 / 0.8     0.0 / 1.9     0.2 / 0.7
+func    TT      ``BUFx12f``, 2 fF  0.0 / 3.3     0.0 / 6.4     0.0 / 0.9     0.0 / 3.4
+func    FF      Hand-off           0.0 / 2.9     0.0 / 2.8     0.0 / 1.3     0.0 / 1.7
+func    FF      ``BUFx2``, 20 fF   0.0 / 4.9     0.0 / 1.6     0.0 / 2.5     0.2 / 0.6
+func    FF      ``BUFx12f``, 2 fF  0.0 / 3.0     0.0 / 4.7     0.0 / 0.6     0.0 / 3.1
+shift   SS      Hand-off           0.0 / 3.2     0.0 / 3.0     0.0 / 1.1     0.0 / 2.6
+shift   SS      ``BUFx2``, 20 fF   0.0 / 4.1     0.0 / 0.5     0.0 / 1.2     0.2 / 1.0
+shift   SS      ``BUFx12f``, 2 fF  0.0 / 4.1     0.0 / 6.9     0.0 / 1.8     0.0 / 4.2
+shift   TT      Hand-off           0.0 / 3.0     0.0 / 3.3     0.0 / 1.0     0.0 / 2.0
+shift   TT      ``BUFx2``, 20 fF   0.0 / 5.1     0.0 / 0.8     0.0 / 1.4     0.2 / 0.7
+shift   TT      ``BUFx12f``, 2 fF  0.0 / 3.3     0.0 / 6.4     0.0 / 0.9     0.0 / 3.4
+shift   FF      Hand-off           0.0 / 2.2     0.0 / 2.8     0.0 / 1.3     0.0 / 1.7
+shift   FF      ``BUFx2``, 20 fF   0.0 / 4.1     0.0 / 1.6     0.0 / 2.5     0.2 / 0.6
+shift   FF      ``BUFx12f``, 2 fF  0.0 / 3.0     0.0 / 4.7     0.0 / 0.6     0.0 / 3.1
+======  ======  =================  ============  ============  ============  ============
 
-Every entry above is a pessimism of 0.5 ps, the guard, with no optimism.
-The 1.0 views, timed by the same check, were optimistic at every corner.
-Each was read as both the late and the early view of its corner, with the
-instance not derated, and the results are listed below (worst optimism, ps).
+The input arcs are fitted at the drivers of the off-points, so their
+optimism is zero there by construction. The outputs are fitted at 10 fF
+only, and their 20 fF and 2 fF figures rest on the load axis of the shape.
+The 0.2 ps of early clock-to-output optimism at 20 fF is on
+``ahb_hrdata[5]`` at every corner. The largest pessimism, 6.9 ps, is the
+input hold of ``hrd_rsp_valid`` with the ``BUFx12f`` driver at SS, which is
+the spread that the fit leaves on that pin.
+
+The 1.0 views, timed by the same check at the hand-off conditions, were
+optimistic at every corner. Each was read as both the late and the early
+view of its corner, with the instance not derated, and the results are
+listed below (worst optimism, ps).
 
 ======  ======  ==============  ==============  =================  =================
 Mode    Corner  Input setup     Input hold      Late clock-to-     Early clock-to-
@@ -229,36 +305,43 @@ the clock latency that the SDC ignores. The 1.0 views were written from the
 functional SDC alone, and in ``shift`` they were also up to 157.6 ps
 pessimistic on outputs that the functional paths drive. The check was seen
 to fail on the ``func`` SS views with the early clock-to-output of
-``req_ready`` 20 ps longer (optimistic by 19.5 ps) and with the setup arc of
-``req_valid`` 30 ps longer (pessimistic by 30.5 ps). Both runs stay in
-``make test-model-check``.
+``req_ready`` 20 ps longer (optimistic by 17.5 ps at the hand-off
+conditions) and with the setup arc of ``req_valid`` 30 ps longer
+(pessimistic by 32.0 ps). Both runs stay in ``make test-model-check``. The
+off-points were seen to fail on the views fitted at the hand-off conditions
+alone, which passed at the hand-off conditions in every mode and corner and
+failed at both off-points in every one (9.3 ps optimism at SS with
+``BUFx2``, 2.9 ps at FF with ``BUFx12f``, both on ``hrd_rsp_valid``).
 
-Away from the hand-off conditions the views are no longer exact.
-``make model-offpoint`` records the same comparison at ``func`` SS and FF
-with a ``BUFx2`` driver and 20 fF, and with a ``BUFx12f`` driver and 2 fF.
-It is not held to the bounds. On the release database the worst figures
-are listed below, in ps.
+``make model-offpoint`` records the same comparison between the fit
+conditions, with a ``BUFx3`` driver and 15 fF and with a ``BUFx6f`` driver
+and 5 fF, in both modes at every corner. It is not held to the bounds. On
+the release 1.1 database, views made by ``make handoff-models``, no port was
+optimistic at either, and the worst pessimism over both modes is listed
+below, in ps.
 
-=================  ======  ==============  ==============  ===============
-Conditions         Corner  Worst optimism  Where           Worst pessimism
-=================  ======  ==============  ==============  ===============
-``BUFx2``, 20 fF   SS      9.3             input hold      7.0
-``BUFx2``, 20 fF   FF      4.3             input hold      4.1
-``BUFx12f``, 2 fF  SS      7.8             input setup     12.0
-``BUFx12f``, 2 fF  FF      2.9             input setup     4.9
-=================  ======  ==============  ==============  ===============
+=================  ======  ===========  ==========  ===========  ===========
+Conditions         Corner  Input setup  Input hold  Late clock   Early clock
+                                                    to output    to output
+=================  ======  ===========  ==========  ===========  ===========
+``BUFx3``, 15 fF   SS      4.1          1.6         1.4          2.0
+``BUFx3``, 15 fF   TT      4.0          2.7         1.8          1.6
+``BUFx3``, 15 fF   FF      3.7          2.3         2.3          1.5
+``BUFx6f``, 5 fF   SS      3.2          4.7         2.2          3.3
+``BUFx6f``, 5 fF   TT      2.3          5.4         1.2          2.4
+``BUFx6f``, 5 fF   FF      2.1          4.1         1.3          2.3
+=================  ======  ===========  ==========  ===========  ===========
 
-The worst optimism is on ``hrd_rsp_valid``, whose net inside the block
-carries the largest capacitance of any input (18.9 fF), and the late
-clock-to-output of ``scan_out[7]`` reaches 7.0 ps with the ``BUFx2`` driver
-at SS. The record changes the driver of every input, the clock ports'
-included. The likely cause is the input pins' capacitance: the skeleton
-gives each input pin the internal net's whole capacitance as one lumped
-load, while the layout shields part of it behind the wire's resistance, so
-a driver other than the hand-off ``BUFx4`` sees another delay. This was not
-separated from other causes by a run of its own. A top level that drives
-the block much harder or much more weakly than the hand-off SDC should take
-these figures as margin, or time the block flat.
+A top level that drives the block harder than ``BUFx12f`` or more weakly
+than ``BUFx2``, or that loads an output far outside 2 to 20 fF, is outside
+what was checked and should take margin or time the block flat.
+
+With ``MODEL_JOBS=6``, ``make handoff-models`` took 331 s and
+``make model-check`` 102 s on the release 1.1 database, on a shared
+machine. Each data point and each off-point needs a session of its own,
+because a new ``set_load`` after a timing update drops the parasitics of
+the output's net in OpenSTA. The clock points and the fit conditions share
+one session for the layout and one for the views.
 
 The views leave out the following. The SRAM arcs rest on the kit's
 typical-only SRAM view (section 5) and are estimates. The
@@ -528,3 +611,38 @@ LEF holds any other, or if a cell LEF or a layer map entry differs from the
 kit's. The kit's ``openlane/config.tcl`` and layer properties
 ``KLayout/asap7.lyp`` are copied as they are and still name M8 and M9. The
 flow reads neither, and the check does not read them or the cell GDS files.
+
+9. Registers
+============
+
+The block's AHB-Lite registers are defined in the Warmouth-MTT Interface
+Specification, section 5.1. The table below gives the map of release 1.2 and
+what differs in the database of release 1.1, so that software can tell the
+two apart by the revision in bits 7:0 of ``ID``.
+
+=======  ==================  ======  ====  ==============  ==================
+Address  Name                Access  Side  Release 1.2     Release 1.1
+=======  ==================  ======  ====  ==============  ==================
+0x000    ``ID``              RO      fab   0x4D54_5402     0x4D54_5401
+0x004    ``CTRL``            RW      fab   Same            Same
+0x008    ``TABLE_BASE_LO``   RW      fab   Same            Same
+0x00C    ``TABLE_BASE_HI``   RW      fab   Same            Same
+0x010    ``STATUS``          RO      fab   Same            Same
+0x014    ``CMD``             RW      fab   Same            Same
+0x018    ``CMD_KEY``         RW      fab   Same            Same
+0x01C    ``CMD_STATUS``      RW      fab   Same            Same
+0x020    ``FAULT_STATUS``    RW      core  Same            Same
+0x024    ``FAULT_INFO``      RO      core  Same            Same
+0x028    ``FAULT_OFFSET``    RO      core  Offset, 19:0    Reads 0, unused
+0x040    ``CNT_REQUESTS``    RW      core  Same            Same
+0x044    ``CNT_RUNS``        RW      core  Same            Same
+0x048    ``CNT_DESC_MISS``   RW      core  Same            Same
+0x04C    ``CNT_LINE_MISS``   RW      core  Same            Same
+0x050    ``CNT_JOINS``       RW      core  Same            Same
+0x054    ``CNT_FAULTS``      RW      core  Same            Same
+=======  ==================  ======  ====  ==============  ==================
+
+In release 1.1, 0x028 is an unused address: it reads 0 with an OKAY response
+and no wait state, and ignores writes. In release 1.2 it is a core-side
+register, answered after wait states and with the ERROR response while the
+core domain is in reset.
