@@ -91,6 +91,9 @@ ci: model-test formal function own-checks place early floorplan-checks eco1-func
 SIGNOFF_ECO1 := signoff run signoff/warmouth_mtt_eco1.toml -j $(THREADS)
 ECO1_RUN     := $(CURDIR)/build/signoff/warmouth_mtt_eco1
 
+# --record here writes the ECO's row of runs/signoff.csv, for its first run
+ECO1_RECORD  ?=
+
 # The release's sign-off run reads only finished files, so it runs beside
 # the ECO's stages, with its output kept until they end.
 signoff:
@@ -103,7 +106,7 @@ signoff:
 	$(MAKE) eco1 THREADS=$(THREADS) || status=1; \
 	wait; cat build/signoff/warmouth_mtt.out; \
 	[ "$$(cat build/signoff/warmouth_mtt.status 2>/dev/null)" = 0 ] || status=1; \
-	$(SIGNOFF_ECO1) --out $(ECO1_RUN) || status=1; \
+	$(SIGNOFF_ECO1) $(ECO1_RECORD) --out $(ECO1_RUN) || status=1; \
 	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) -k final-checks eco1-checks FINAL_VARIANT=eco1 FINAL_RUN=$(ECO1_RUN) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views VIEWS_VARIANT=eco1 THREADS=$(THREADS) || status=1; \

@@ -69,15 +69,11 @@ def hold(net, patches, grid):
     block, name = net.getBlock(), net.getName()
     for shape in shapes:
         if shape[0] == "via":
-            box = shape[1].getBBox()
-            x0, y0 = shape[2] + box.xMin(), shape[3] + box.yMin()
-            x1, y1 = shape[2] + box.xMax(), shape[3] + box.yMax()
-            top = shape[1].getTopLayer()
-            layers = [top, top.getLowerLayer(), shape[1].getBottomLayer()]
+            boxes = [(box.getTechLayer(), shape[2] + box.xMin(), shape[3] + box.yMin(),
+                      shape[2] + box.xMax(), shape[3] + box.yMax()) for box in shape[1].getBoxes()]
         else:
-            layers = [shape[1]]
-            x0, y0, x1, y1 = shape[2:]
-        for layer in layers:
+            boxes = [shape[1:]]
+        for layer, x0, y0, x1, y1 in boxes:
             odb.dbObstruction.create(block, layer, x0, y0, x1, y1)
             for gx in range(x0 // GRID, x1 // GRID + 1):
                 for gy in range(y0 // GRID, y1 // GRID + 1):
