@@ -17,3 +17,21 @@ warmouth_mtt,setup_slack_ns,0.038926
 warmouth_mtt,synth_cells,39895
 warmouth_mtt,timed_endpoints,42647
 warmouth_mtt,wire_length_um,491229
+warmouth_mtt_eco1,bench_cycles,46275
+warmouth_mtt_eco1,bench_hit_latency_cycles,10
+warmouth_mtt_eco1,bench_hit_request_rate,1
+warmouth_mtt_eco1,bench_hit_run_rate,1
+warmouth_mtt_eco1,bench_line_cross_request_rate,0.3377
+warmouth_mtt_eco1,cell_area_um2,6624.69
+warmouth_mtt_eco1,core_area_um2,37053.1
+warmouth_mtt_eco1,die_area_um2,37945.6
+warmouth_mtt_eco1,excepted_endpoints,17438
+warmouth_mtt_eco1,exceptions,16
+warmouth_mtt_eco1,hold_slack_ns,0.008646
+warmouth_mtt_eco1,max_delays_ns,1.176
+warmouth_mtt_eco1,period_ns,1.176
+warmouth_mtt_eco1,power_mw,33.0383
+warmouth_mtt_eco1,setup_slack_ns,0.038934
+warmouth_mtt_eco1,synth_cells,39986
+warmouth_mtt_eco1,timed_endpoints,42857
+warmouth_mtt_eco1,wire_length_um,495940
