@@ -119,13 +119,14 @@ signoff:
 # their checks and two records: clock tree slew and the Liberty views away
 # from the hand-off conditions
 VIEWS_VARIANT ?= eco1
+VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/$(if $(filter eco1,$(VIEWS_VARIANT)),warmouth_mtt_eco1,warmouth_mtt)
 
 views:
 	$(MAKE) -C flow views VIEWS_VARIANT=$(VIEWS_VARIANT) THREADS=$(THREADS)
 	$(MAKE) view-checks FINAL_VARIANT=$(VIEWS_VARIANT)
 	$(MAKE) test-view-checks FINAL_VARIANT=$(VIEWS_VARIANT)
-	$(MAKE) handoff-sdc-check model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
-	$(MAKE) test-handoff-sdc-check test-model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views
+	$(MAKE) handoff-sdc-check model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views HANDOFF_SIGNOFF=$(VIEWS_SIGNOFF)
+	$(MAKE) test-handoff-sdc-check test-model-check HANDOFF_SDC_DIR=$(CURDIR)/build/views HANDOFF_SIGNOFF=$(VIEWS_SIGNOFF)
 	$(MAKE) clock-slew model-offpoint model-writer-derates HANDOFF_SDC_DIR=$(CURDIR)/build/views
 
 # The release database is the eco variant's, and ECO 1's the eco1 variant's,
