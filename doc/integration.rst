@@ -5,9 +5,13 @@ Warmouth-MTT Integration Notes
 1. Views
 ========
 
-The block is handed over as one flat, routed level. ``make views`` writes the
-views below into ``build/views`` from the ECO database, and ``make signoff``
-writes them after the sign-off run.
+The block is handed over as one flat, routed level. From release 1.2 the
+hand-off is the database of ECO 1 (the fault-offset register, specification,
+section 13), made on the routed database of release 1.1. ``make views``
+writes the views below into ``build/views`` from that database, and ``make
+signoff`` writes them after both sign-off runs. The abstract and the pin
+order of release 1.2 are byte-identical to those of release 1.1, since the
+ECO moved no pin and added no cell outside the L.
 
 ==================================  ==========================================
 File                                Content
@@ -249,7 +253,8 @@ condition gives optimism over 1 ps, which is taken as rounding, or
 pessimism over 23.5 ps, 2% of the ``clk_core`` period. The results on the
 release 1.1 database, views made by ``make handoff-models``, are listed
 below. Each entry gives the worst optimism and the worst pessimism over all
-ports and both edges, in ps.
+ports and both edges, in ps. The views of the ECO's database (run clean6) give the same worst
+figures in every mode, corner and condition.
 
 ======  ======  =================  ============  ============  ============  ============
 Mode    Corner  Conditions         Input setup   Input hold    Late clock    Early clock
@@ -386,21 +391,22 @@ Sign-off judges the tree's slew at TT alone, on the register clock pins
 views. ``make clock-slew`` records the worst slew at every pin of the clock
 network, in both modes at SS, TT and FF, on the netlist and SPEF with the
 hand-off SDC. The two modes give the same figures, and the register clock
-pins at TT give sign-off's 55.7 ps. The release database's figures (run
-clean5) are listed below, in ps.
+pins at TT give sign-off's figure. The ECO's database (run clean6) is
+listed below against the release 1.1 database (run clean5), in ps. ECO 1
+added 42 registers to six leaves and changed the tree no further.
 
 The table below gives, for each kind of pin, the number of pins and the
-worst slew.
+worst slew, as release 1.2 / release 1.1.
 
-====================  ======  ======  ======  ======
-Kind of pin           Pins    SS      TT      FF
-====================  ======  ======  ======  ======
-Tree buffer           3,184   246.7   242.1   246.8
-Balance buffer        120     120.4   113.8   116.0
-Clock gate            116     48.2    31.8    23.7
-Register clock pin    8,050   57.8    55.7    56.3
-SRAM clock pin        7       76.7    62.8    56.4
-====================  ======  ======  ======  ======
+====================  ============  =============  =============  =============
+Kind of pin           Pins          SS             TT             FF
+====================  ============  =============  =============  =============
+Tree buffer           3,184         246.7 / 246.7  242.1 / 242.1  246.8 / 246.8
+Balance buffer        120           120.7 / 120.4  114.1 / 113.8  116.3 / 116.0
+Clock gate            116           48.2 / 48.2    31.8 / 31.8    23.7 / 23.7
+Register clock pin    8,092 / 8,050 58.2 / 57.8    56.0 / 55.7    56.6 / 56.3
+SRAM clock pin        7             76.7 / 76.7    62.8 / 62.8    56.4 / 56.4
+====================  ============  =============  =============  =============
 
 The tree buffers' worst input slews are on the trunk nets that feed the
 leaf buffers of ``u_splitter``'s gated clock, whose wires carry up to 67 fF.

@@ -22,3 +22,6 @@ clean4,2f3d524,eco 6_final (clean3's base; ECO with 300 ps reads and hold pass o
 clean4_release,2f3d524,eco 6_final (make signoff at 5d25758 in clean4: SIGNOFF PASS with 30 checks; signoff run --release: SIGNOFF PASS),38.9,0.0,,9.2,0,0,6598,closure_ss.rst
 clean5,2f3d524,eco 6_final (make signoff from an empty build: flow at 6d8a1bd; then 214f7bc with the fitted timing views: SIGNOFF PASS with 30 checks; model-check 0.5 ps pessimistic at every port),38.9,0.0,,9.2,0,0,6598,release_1_1.rst
 clean5_release,2f3d524,eco 6_final (signoff run --release at 214f7bc in clean5: SIGNOFF PASS; drc draws with seeds 11 23 37 passed),38.9,0.0,,9.2,0,0,6598,release_1_1.rst
+clean6,2f3d524 with eco/rtl.patch,eco1 6_final (make signoff ECO1_RECORD=--record at c2cc146 on run clean5's flow results: SIGNOFF PASS for warmouth_mtt and warmouth_mtt_eco1 with 30 checks each; 159 cells added; 286 nets rerouted; 0 moved),38.9,0.0,,8.6,0,0,6625,eco1.rst
+clean6_rerun,2f3d524 with eco/rtl.patch,eco1 6_final (make signoff at 4e05343 in clean6 with the ECO standing: returned 0; SIGNOFF PASS for warmouth_mtt (30) and warmouth_mtt_eco1 (31); views and model check pass at the hand-off and two off-points),38.9,0.0,,8.6,0,0,6625,eco1.rst
+clean6_release,2f3d524 with eco/rtl.patch,eco1 6_final (signoff run --release of both configurations at de1ab75 in clean6: SIGNOFF PASS),38.9,0.0,,8.6,0,0,6625,eco1.rst

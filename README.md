@@ -12,68 +12,87 @@ M1 to M7, with seven SRAMs (six `fakeram_256x128`, one `fakeram_256x64`).
 
 ![Final layout: SRAMs, cell density, the notch and the M7 supply straps](runs/layout.png)
 
-Release 1.1 is commit 214f7bc. Its database was built by `make signoff`
-from a clean checkout with an empty `build/` (run clean5). The flow ran at
-6d8a1bd, whose flow is the same, and the checkout was then pulled to
-214f7bc, where `make signoff` found the ECO standing and returned 0 with
-its sign-off run at **SIGNOFF PASS** (30 checks passed, `record` included)
-and every own check and view check passing, the new timing-view check
-included. The release run of the same database,
-`signoff run signoff/warmouth_mtt.toml --release`, read "SIGNOFF PASS warmouth_mtt: 30 passed; not applicable: frozen, antenna, levels, faults". No
-row stands in `signoff/pending`. The RTL is frozen at 2f3d524.
+Release 1.2 is commit 4e05343. It adds the fault-offset register
+(`FAULT_OFFSET` at 0x028, the `run_offset` of the fault run that
+`FAULT_INFO` holds) and the `ID` revision 0x02 as a functional ECO on the
+routed database of release 1.1 (ECO 1). The hand-off is the ECO's database.
+In run clean6, `make signoff` ran in a clean checkout whose `build/` held
+the flow results of run clean5 (the release 1.1 database, built from an
+empty `build/`); their inputs are unchanged, so the flow stages stood. At
+c2cc146, `make signoff ECO1_RECORD=--record` built the ECO, read
+**SIGNOFF PASS** for both configurations and wrote the ECO's row of
+`runs/signoff.csv` (de1ab75), and every own check passed on both databases,
+but it returned 2: the views' SDC check had compared the ECO's hand-off SDC
+with the release's sign-off run. With that fixed, `make signoff` at 4e05343
+in the same checkout found the ECO's database standing and returned 0 in
+53 minutes: "SIGNOFF PASS warmouth_mtt: 30 passed; not applicable: frozen,
+antenna, levels, faults" on the release database, unchanged, and "SIGNOFF
+PASS warmouth_mtt_eco1: 31 passed; not applicable: antenna, levels,
+faults" on the ECO's database, with every own check, view check and model
+check passing on it. `signoff run --release` of each configuration on that
+database, at de1ab75, read "SIGNOFF PASS warmouth_mtt: 30 passed; not
+applicable: frozen, antenna, levels, faults" and "SIGNOFF PASS
+warmouth_mtt_eco1: 31 passed; not applicable: antenna, levels, faults". No
+row stands in `signoff/pending`. The release RTL is frozen at 2f3d524 and
+held in the lock.
 
-Since release 1.0 (5d25758), only the hand-off timing views, the bench and
-the documents have changed; the RTL, the constraints and the flow up to the
-final database have not, and the database repeats 1.0's figures. Each mode
-and corner now has a late and an early Liberty view, fitted to the routed
-block's derated flat timing, and `make model-check` holds both to no
-optimism over 1 ps and no pessimism over 23.5 ps at every port, on both
-sides, in both modes (`doc/integration.rst`, section 2.2). Four bench
-phases catch ten of the 16 mutants that sign-off's draws with seeds 11, 23
-and 37 had left alive (`runs/mutants_draws.rst`). The integration notes
-give the clock tree's slew at every corner, and the specification states
-the block's size as that of the release database. The run record is
-`runs/release_1_1.rst`.
+Since release 1.1 (214f7bc), the RTL, bench and model change is kept as
+patches under `eco/`, applied to a copy of the release's sources by
+`make eco1-src`, and the release's flow up to its database is unchanged.
+`flow/scripts/eco1.tcl` adds 153 cells to the release database by query on
+its nets (42 scan flops on the clock gates of their neighbours, stitched
+into their chains), places them in the fillers with no start cell moved,
+and repairs hold on the new nets only. `flow/scripts/eco1_route.py` routes
+the new and rewired nets with every other wire held, and ORFS's fill,
+extraction and GDS steps follow. Sign-off counts 159 cells added, none
+moved, removed or resized, and 286 nets rerouted, against goals of 306 and
+484 (twice the plan's 153 cells and 242 nets, specification, section 13).
+The timing views now hold the bounds away from the hand-off conditions too:
+their arcs are indexed by the clock pin's transition and fitted over three
+drivers, and `make model-check` judges `BUFx2` with 20 fF and `BUFx12f` with
+2 fF in every mode and corner. The run record is `runs/eco1.rst`.
+
+![ECO 1: the new cells in orange, in the counters and the register slave (left) and beside the run outputs (right)](runs/eco1_layout.png)
 
 ## Targets and measured results
 
-Figures come from run clean5 unless the last column says otherwise. Run
-clean5 built the release database from an empty `build/`, and it repeats
-the database of release 1.0 (run clean4, `runs/closure_ss.rst`): the
-netlist and DEF are byte-identical, and 99 of the sign-off run's 100
-figures are equal (the RTL simulation time moved with the bench). The
-release record is `runs/release_1_1.rst`; the table of runs is
-`runs/runs.csv`.
+Figures come from the ECO's database in run clean6 unless the last column
+says otherwise. The release database of run clean6 repeats run clean5's
+(release 1.1); the ECO's figures against it are in `runs/eco1.rst`. The
+table of runs is `runs/runs.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, func | no negative slack, SS/TT/FF | +38.9 / +192.9 / +257.3 ps | clean5, 214f7bc |
-| Hold, func and shift | no negative slack | +30.3 / +20.1 / +9.2 ps (SS/TT/FF) | clean5, 214f7bc |
-| Setup, shift (100 MHz) | no negative slack | +1000.4 ps or more | clean5, 214f7bc |
-| Paths after an SRAM read | 60 ps of slack at SS (specification, section 10.2) | +112.2 ps worst (line banks); descriptor +195.7, tag +207.7 ps; estimates on the typical view | clean5, 214f7bc |
-| Clock-pin slew (sign-off `clocks`) | at most 60 ps at TT | 55.7 ps worst | clean5, 214f7bc |
-| Clock tree slew, every pin, both modes | recorded | register clock pins 57.8 / 56.3 ps, SRAM clock pins 76.7 / 56.4 ps, tree buffers 246.7 / 246.8 ps (SS/FF) | clean5, 214f7bc |
-| Port registers around the mean arrival | within 58.8 ps | 53.1 ps worst (return bus, early by design) | clean5, 214f7bc |
-| Signal slew, capacitance, fanout | Liberty's limits | met | clean5, 214f7bc |
-| DRC, LVS, routing | clean | no DRC marker in sign-off's sampled windows (80 of 400 a draw: default draw, seeds 11, 23 and 37), LVS 7 of 7, 0 router violations | clean5, 214f7bc |
-| Layers | nothing on M8, M9 or their vias | none in the GDS (own check) | clean5, 214f7bc |
-| Static IR drop at SS (0.63 V) | at most 3% a rail | VDD 15.3 mV (2.43%), VSS 15.9 mV (2.52%) | clean5, 214f7bc |
-| Die area | at most 37,946 um2 | 37,945.6 um2 (246.4 by 154 um) | clean5, 214f7bc |
-| Power on the workload | reported | 33.0 mW | clean5, 214f7bc |
-| Hit request rate | at least 0.999 a cycle | 1.0 | clean5 (bench), 214f7bc |
-| Hit run rate | at least 0.999 a cycle | 1.0 | clean5 (bench), 214f7bc |
-| Hit latency | at most 12 cycles | 10 | clean5 (bench), 214f7bc |
-| Line-crossing hit requests | reported | 0.338 a cycle | clean5 (bench), 214f7bc |
-| Coverage | 90% of lines and branches | 99.47% and 99.03%, no exclusion | clean5, 214f7bc |
-| Mutants | sign-off bars | default draw 100%, control logic 100%; draws with seeds 11, 23 and 37: 96.7%, 93.3% and 100%, control 90%, 95% and 100% (six survivors, reasons in `runs/mutants_draws.rst`) | clean5, 214f7bc |
-| Cells | the release database's size (specification, section 10.4) | 39,895 synthesized; 43,342 placed | clean5, 214f7bc |
-| Hold buffers | half of 15,047 (ECO 7) or fewer | 3,114: 0 on SRAM inputs, 1,511 scan links, 765 input ports, 838 flop to flop | clean5, 214f7bc |
-| Utilization over the L | 48% at the start | 48.0% at the floorplan, 50.5% final | clean5, 214f7bc |
-| SLVT share | at most 35% of cells | 14.1% final | clean5, 214f7bc |
-| Scan | 16 chains, shift simulated | 16 chains, no shift mismatch | clean5, 214f7bc |
-| Reset | no control output unknown after reset | none of 6 unknown (four-state) | clean5, 214f7bc |
-| Hand-off SDC in plain OpenSTA | sign-off's slack within 1 ps | all 12 equal | clean5, 214f7bc |
-| Timing views against derated flat timing | no optimism over 1 ps, pessimism at most 23.5 ps, every port, both modes | 0.5 ps pessimistic at every port, mode and corner; no optimism | clean5, 214f7bc |
+| clk_core setup, func | no negative slack, SS/TT/FF | +38.9 / +192.4 / +257.4 ps | clean6, 4e05343 |
+| Hold, func and shift | no negative slack | +30.3 / +17.9 / +8.6 ps (SS/TT/FF) | clean6, 4e05343 |
+| Setup, shift (100 MHz) | no negative slack | +1000.5 ps or more | clean6, 4e05343 |
+| Paths after an SRAM read | 60 ps of slack at SS (specification, section 10.2) | +112.2 ps worst (line banks); descriptor +195.3, tag +208.0 ps; estimates on the typical view | clean6, 4e05343 |
+| Clock-pin slew (sign-off `clocks`) | at most 60 ps at TT | 56.0 ps worst (8,092 pins) | clean6, 4e05343 |
+| Clock tree slew, every pin, both modes | recorded | register clock pins 58.2 / 56.6 ps, SRAM clock pins 76.7 / 56.4 ps, tree buffers 246.7 / 246.8 ps (SS/FF); release 1.1: 57.8 / 56.3, 76.7 / 56.4, 246.7 / 246.8 | clean6, 4e05343 |
+| Port registers around the mean arrival | within 58.8 ps | 53.3 ps worst (return bus, early by design) | clean6, 4e05343 |
+| Signal slew, capacitance, fanout | Liberty's limits | met | clean6, 4e05343 |
+| DRC, LVS, routing | clean | no DRC marker in sign-off's sampled windows (80 of 400, default draw), LVS 7 of 7, routing 7 of 7 with no rule violation or short | clean6, 4e05343 |
+| ECO: cells moved, added; nets rerouted | 0; at most 306; at most 484 (twice the plan, specification, section 13) | 0; 159; 286 | clean6, 4e05343 |
+| ECO: frozen against the release database | ports, pins, pin order, outline, placement, clock tree | 0 changes in each, the 42 new flops excepted | clean6, 4e05343 |
+| ECO: equivalence to the patched RTL | every register and output | 8,092 registers and 235 outputs proved | clean6, 4e05343 |
+| Layers | nothing on M8, M9 or their vias | none in the GDS (own check) | clean6, 4e05343 |
+| Static IR drop at SS (0.63 V) | at most 3% a rail | VDD 15.3 mV (2.43%), VSS 15.9 mV (2.52%) | clean6, 4e05343 |
+| Die area | at most 37,946 um2 | 37,945.6 um2 (246.4 by 154 um) | clean6, 4e05343 |
+| Power on the workload | reported | 33.04 mW | clean6, 4e05343 |
+| Hit request rate | at least 0.999 a cycle | 1.0 | clean6 (bench), 4e05343 |
+| Hit run rate | at least 0.999 a cycle | 1.0 | clean6 (bench), 4e05343 |
+| Hit latency | at most 12 cycles | 10 | clean6 (bench), 4e05343 |
+| Line-crossing hit requests | reported | 0.338 a cycle | clean6 (bench), 4e05343 |
+| Coverage | 90% of lines and branches | 99.48% and 99.03% of the patched RTL, no exclusion | clean6, 4e05343 |
+| Mutants | sign-off bars | patched RTL: default draw 100%, control logic 100%; draws with seeds 11, 23 and 37: 96.7%, 93.3% and 100%, control 90%, 95% and 100% (the same six survivors as release 1.1, none on a changed line; `doc/verification.rst`, section 8) | clean6 (default draw), a private copy of the configuration (seeds), 4e05343 |
+| Cells | the release database's size (specification, section 10.4) | 39,986 synthesized (patched RTL); 43,501 placed | clean6, 4e05343 |
+| Hold buffers | half of 15,047 (ECO 7) or fewer | 3,120: 0 on SRAM inputs, 1,511 scan links, 765 input ports, 844 flop to flop (3,114 in the release database) | clean6, 4e05343 |
+| Utilization over the L | 48% at the start | 48.0% at the floorplan, 50.6% final | clean6, 4e05343 |
+| SLVT share | at most 35% of cells | 14.0% final | clean6, 4e05343 |
+| Scan | 16 chains, shift simulated | 16 chains (chain 11 now 559 flops), no shift mismatch | clean6, 4e05343 |
+| Reset | no control output unknown after reset | none of 6 unknown (four-state) | clean6, 4e05343 |
+| Hand-off SDC in plain OpenSTA | sign-off's slack within 1 ps | all 12 equal within 1 ps of the ECO's sign-off run | clean6, 4e05343 |
+| Timing views against derated flat timing | no optimism over 1 ps, pessimism at most 23.5 ps, every port, both modes, at the hand-off conditions and with `BUFx2` and 20 fF and `BUFx12f` and 2 fF | worst optimism 0.2 ps (early clock-to-output of `ahb_hrdata[5]`, `BUFx2` and 20 fF), worst pessimism 6.9 ps (input hold, `BUFx12f` and 2 fF); `doc/integration.rst`, section 2.2 | clean6, 4e05343 |
 | Ordering protocol | model-checked | both Murphi models pass, six faulty variants fail | `make model`, a924895 |
 | Counter wrap | specified and checked | proof passes, saturating copy refuted | `make formal`, cdc2332 |
 
@@ -86,44 +105,42 @@ register clock pins to its own limit.
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit at full size, frozen at 2f3d524. The four cases
-  that the specification had left open (a failed descriptor read, a command
-  caught by a core reset, pages at the top of the 64-bit space and the
-  counter wrap) are settled in `doc/interface.rst` and checked by directed
-  bench phases and a proof; none needed an RTL change.
-- The testbench (12 runs), coverage and mutants, all run in CI.
-- The flow from synthesis to GDS: 16 scan chains, a clock tree with the
-  SRAMs on their own branches 50 ps ahead and the return bus 40 ps ahead, a
-  VDD strap for the right edge tiles, routing on M2 to M7, and a scripted
-  ECO that mends clock leaves, repairs with every SRAM read at 300 ps, and
-  repairs the last hold checks on the extraction after detailed routing.
-- The closing corner: the drop at SS, the 60 ps after every SRAM read and
-  the hold buffers, each fixed at its cause (`runs/closure_ss.rst`).
-- The hand-off views (`make views`): GDS and an abstract cut to the L, a
-  late and an early Liberty view for each mode and corner, never optimistic
-  against the routed block's derated flat timing at the hand-off conditions
-  and at most 0.5 ps pessimistic, netlist, SPEF, one standalone SDC for each
-  mode and corner checked against sign-off, the pin order with the notch
-  edges as sides of their own, the scan chains and the IR map at SS, with
-  the seven-layer technology script and its check (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone of b604838, with an empty HOME, passed in
-  13 minutes.
+- The RTL of every unit at full size, frozen at 2f3d524 and held in the
+  lock. ECO 1's change is `eco/rtl.patch` on that RTL, with its bench and
+  model phases in `eco/tb.patch` and `eco/model.patch`.
+- The testbench (12 runs), coverage and mutants of the release RTL, and the
+  bench and mutants of the patched RTL, all run in CI.
+- The flow from synthesis to GDS of the release database: 16 scan chains,
+  a clock tree with the SRAMs on their own branches, routing on M2 to M7,
+  and the scripted timing ECO with its hold pass on the extraction
+  (`runs/closure_ss.rst`).
+- ECO 1 as a scripted stage on the release database (`make -C flow eco1`):
+  153 cells by query, placed in fillers clear of the release's M1 and V1
+  (and M2 for the scan flops), hold repaired on new nets only, the new and
+  rewired nets routed with every other wire held, then fill, extraction and
+  GDS. Its own checks (chains and clock gates of the new flops, the patches
+  against the release sources) each fail on a bad input.
+- The hand-off views of the ECO's database (`make views`): GDS and an
+  abstract cut to the L, a late and an early Liberty view for each mode and
+  corner, judged at the hand-off conditions and at two off-points, netlist,
+  SPEF, one standalone SDC for each mode and corner, the pin order, the
+  scan chains and the IR map at SS (`doc/integration.rst`).
+- CI: `.ci/run` on a clean clone of 4e05343, with an empty HOME, passed in
+  15 min 43 s, with `make signoff` running beside it.
 
 Open, and not judged by `signoff`:
-- Away from the hand-off driver and load, the timing views can be
-  optimistic by up to 9.3 ps (a `BUFx2` driver and 20 fF at SS,
-  `make model-offpoint`); a top level that drives the block much harder or
-  much more weakly should take that as margin or time the block flat.
-- Six mutants of sign-off's draws with seeds 11, 23 and 37 survive: three
-  change no port value by reasoning, not by proof, two change only the
-  order of host reads and one only the instant a counter read samples,
-  which the specification leaves free (`runs/mutants_draws.rst`).
-- The SRAM clock pins reach 76.7 ps of slew at SS and 62.8 ps at TT, and
-  the tree's trunk nets up to 247 ps at a buffer input; no limit of the
-  specification applies to them (`doc/integration.rst`, section 3).
-- The global-route estimate of the ECO still puts clock arrivals up to
-  40 ps late at FF; the hold pass on the extraction covers the gap rather
-  than closing it.
+- Six mutants of sign-off's draws with seeds 11, 23 and 37 survive, on the
+  release and on the patched RTL alike: three change no port value by
+  reasoning, not by proof, two change only the order of host reads and one
+  only the instant a register read samples, which the specification leaves
+  free (`runs/mutants_draws.rst`, `doc/verification.rst`, section 8).
+- The SRAM clock pins and the tree's trunk nets are over 60 ps of slew at
+  SS (76.7 ps at SS and 62.8 ps at TT on the SRAM clock pins, up to 246.7 ps at a trunk buffer input); no limit of the specification applies to them, and
+  the ECO changed the tree only by its new sinks.
+- The timing views are fitted at three drivers and one load. An off-point
+  between them was recorded, not judged (`make model-offpoint`).
+- The release's timing ECO still estimates clock arrivals late at FF, and
+  its hold pass on the extraction covers the gap rather than closing it.
 - The SRAM figures rest on the kit's typical-only view.
 - Bench gaps listed in `doc/verification.rst`, section 7.
 
@@ -139,13 +156,16 @@ rumur (Debian's package, for `make model`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, the counter-wrap proof, `signoff run --only lock,design,bench,coverage,mutants`, the own checks on bad inputs, the flow through placement, the early sign-off run, the floorplan, chain and Vt checks and the feed points |
+| `make ci` | the test command: the reference model's tests, the counter-wrap proof, `signoff run --only lock,design,bench,coverage,mutants`, the same less coverage on ECO 1's patched copy, the own checks on bad inputs, the flow through placement, the early sign-off run, the floorplan, chain and Vt checks and the feed points |
 | `make bench` | lock, design and testbench through `signoff` |
 | `make model` | the Murphi models |
 | `make formal` | the counter-wrap proof and its refuted copy |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make signoff` | the flow to GDS with the ECO and its hold pass on the extraction, the whole sign-off run, the own checks of the final layout and the hand-off views with their checks; fails if any fails |
-| `make views` | the hand-off views of the ECO database in `build/views`, with their checks and records |
+| `make signoff` | the flow to the release database, its sign-off run, ECO 1 and its sign-off run, the own checks of both final layouts and the hand-off views of the ECO's database with their checks; fails if any fails |
+| `make eco1-src` | ECO 1's patches applied to a copy of the release's sources in `build/eco1/src` |
+| `make eco1` | ECO 1 on the release database: the patched RTL synthesized for equivalence, the edit, routing, fill and GDS |
+| `make eco1-function` | lock, design, bench and mutants of the patched RTL through `signoff` |
+| `make views` | the hand-off views of the ECO's database in `build/views`, with their checks and records |
 | `make model-check` | the timing views against the routed block's derated flat timing, at every port, mode and corner |
 
 `build/` holds every generated file; `make` rebuilds each result from the
@@ -165,4 +185,4 @@ results repeat exactly only at a fixed thread count.
 - `doc/integration.rst`: the hand-off views, how each is made and checked,
   and what the top level must do.
 - `runs/`: the table of runs, the sign-off record and a record of each run
-  that decided something; `runs/closure_ss.rst` is the latest.
+  that decided something; `runs/eco1.rst` is the latest.
