@@ -101,6 +101,7 @@ g900-sdc:
 # The grade's placement beside the release's, each at its own thread count
 places: g900-src g900-sdc
 	@mkdir -p build/g900; \
+	$(MAKE) -C flow platform || exit 1; \
 	( $(MAKE) -C flow g900-place G900_THREADS=$(G900_THREADS) > build/g900/place.out 2>&1; echo $$? > build/g900/place.status ) & \
 	$(MAKE) place THREADS=$(THREADS); status=$$?; wait; tail -3 build/g900/place.out; \
 	[ $$status = 0 ] && [ "$$(cat build/g900/place.status)" = 0 ]
@@ -149,9 +150,10 @@ g900-views:
 # Full sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage from synthesis to the release database and on to ECO 1, the
-# whole sign-off run of each, the own checks of both final layouts and the
-# hand-off views of ECO 1's. Each one runs even where an earlier one failed,
+# Every stage from synthesis to the release database and on to ECO 1, and
+# the 900 MHz grade's from synthesis to its ECO; the whole sign-off run of
+# each, the own checks of the three final layouts and the hand-off views of
+# ECO 1's and the grade's. Each one runs even where an earlier one failed,
 # and the target fails if any did.
 SIGNOFF_ECO1 := signoff run signoff/warmouth_mtt_eco1.toml -j $(THREADS)
 ECO1_RUN     := $(CURDIR)/build/signoff/warmouth_mtt_eco1
@@ -160,32 +162,38 @@ ECO1_RUN     := $(CURDIR)/build/signoff/warmouth_mtt_eco1
 ECO1_RECORD  ?=
 
 # The grade's flow runs beside the release's from the start, at its own
-# thread count. The release's sign-off run reads only finished files, so it
-# runs beside ECO 1's stages, with its output kept until they end, and with
-# fewer jobs, since two flows are running.
+# thread count, and is the longest. The release's sign-off run reads only
+# finished files, so it runs beside ECO 1's stages, with fewer jobs, since
+# two flows are running. ECO 1's sign-off, the release's own checks and
+# ECO 1's views run while the grade's flow ends, and the grade's sign-off,
+# checks and views follow it.
 SIGNOFF_BESIDE := signoff run signoff/warmouth_mtt.toml -j 4
 
 signoff:
 	@mkdir -p build/signoff && rm -f build/signoff/*.status; \
+	$(MAKE) -C flow platform || exit 1; \
 	( $(MAKE) g900 G900_THREADS=$(G900_THREADS) > build/signoff/g900_flow.out 2>&1; \
 		echo $$? > build/signoff/g900_flow.status ) & \
-	status=0; \
+	grade=$$!; status=0; \
 	$(MAKE) -C flow eco THREADS=$(THREADS) && $(MAKE) power-sources || status=1; \
 	( $(SIGNOFF_BESIDE) --out build/signoff/warmouth_mtt > build/signoff/warmouth_mtt.out 2>&1; \
 		echo $$? > build/signoff/warmouth_mtt.status ) & \
+	release=$$!; \
 	$(MAKE) eco1 THREADS=$(THREADS) || status=1; \
-	wait; cat build/signoff/warmouth_mtt.out; tail -5 build/signoff/g900_flow.out; \
-	[ "$$(cat build/signoff/warmouth_mtt.status 2>/dev/null)" = 0 ] || status=1; \
-	[ "$$(cat build/signoff/g900_flow.status 2>/dev/null)" = 0 ] || status=1; \
 	$(SIGNOFF_ECO1) $(ECO1_RECORD) --out $(ECO1_RUN) || status=1; \
-	$(SIGNOFF_900) $(G900_RECORD) --out $(G900_RUN) || status=1; \
+	wait $$release; cat build/signoff/warmouth_mtt.out; \
+	[ "$$(cat build/signoff/warmouth_mtt.status 2>/dev/null)" = 0 ] || status=1; \
 	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) -k final-checks eco1-checks FINAL_VARIANT=eco1 FINAL_RUN=$(ECO1_RUN) THREADS=$(THREADS) || status=1; \
-	$(MAKE) -k g900-checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) release-rebuild-check test-release-rebuild-check test-g900-src test-g900-sdc || status=1; \
+	$(MAKE) release-rebuild-check test-release-rebuild-check || status=1; \
 	$(MAKE) views VIEWS_VARIANT=eco1 THREADS=$(THREADS) || status=1; \
 	cp build/layout/eco1/handoff/ir_map.png build/layout/eco1/handoff/ir_map_VDD.csv \
 		build/layout/eco1/handoff/ir_map_VSS.csv build/views/ || status=1; \
+	wait $$grade; tail -5 build/signoff/g900_flow.out; \
+	[ "$$(cat build/signoff/g900_flow.status 2>/dev/null)" = 0 ] || status=1; \
+	$(SIGNOFF_900) $(G900_RECORD) --out $(G900_RUN) || status=1; \
+	$(MAKE) -k g900-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) test-g900-src test-g900-sdc || status=1; \
 	$(MAKE) g900-views THREADS=$(THREADS) || status=1; \
 	exit $$status
 

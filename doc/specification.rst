@@ -946,6 +946,8 @@ delay buffers) and adds the following, each set in the grade's settings:
   its leaf,
 - a buffer at the centre of the loads that lie across an SRAM from their
   driver, and leaf buffers moved to their registers,
+- a tree buffer that drives eight clock buffers or more, the furthest over
+  40 um away, moved to their centroid and upsized to BUFx24,
 - a buffer beside each clock port.
 
 Port registers and the clock gates ahead of them take no useful skew. The
@@ -960,4 +962,6 @@ the database's own extraction, read at each corner, and the nets that it
 changes on their global routes. The release's ECO timed every net on the
 global-route estimate, which put clock arrivals about 20 ps late at FF. Hold
 is closed at FF with 8 ps of uncertainty, and hold buffers are counted by
-class against release 1.2's 3,120.
+class against release 1.2's 3,120. Where the hold pass on the extraction
+changes no cell and no pin, the ECO's first routed database stands and only
+its GDS is written.

@@ -116,7 +116,8 @@ define timing_eco
 	$(4) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	cp $(3)/6_report.log $(3)/6_report_before_hold.log && \
 	$(4) run RUN_SCRIPT=$(CURDIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold && \
-	$(4) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	if [ -e $(2)/eco_hold_unchanged ]; then $(4) do-gds; \
+	else $(4) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; fi && \
 	echo "$(call ECO_STAMP,$(1),$(5))" > $(2)/stamp
 endef
 

@@ -19,3 +19,7 @@ include $(GRADE_DIR)/settings/cts.mk
 # database's own extraction, since the global-route estimate put clock
 # arrivals about 20 ps late at FF
 export ECO_EXTRACTION = 1
+
+# Where the hold pass on the extraction changes nothing, the ECO's first
+# routed database stands and only its GDS is written
+export ECO_HOLD_KEEP_UNCHANGED = 1

@@ -247,6 +247,83 @@ if {[info exists ::env(CTS_LEAF_REACH)]} {
   puts "cts_post: $moved leaf buffers moved to their registers, [llength $far] with a repeater"
 }
 
+# The builder leaves the last branch buffers of the free register tree at
+# their branch points, at one corner of the 14 to 17 leaf buffers that each
+# drives, up to 96 um from the furthest (127.3 ps of slew at SS, extracted,
+# in run g900_s7). A tree buffer that drives at least CTS_TRUNK_LOADS clock
+# buffers and nothing else but the builder's dummy loads, the furthest over
+# CTS_TRUNK_REACH away, is moved to their centroid, unless that lies on an
+# SRAM, and becomes a CTS_TRUNK_BUFFER. The net above takes the wire, and it
+# has four loads. On the tree of 6d9e4cc, estimated on placement at SS, the
+# four nets went from 67, 97, 102 and 103 ps to 53, 68, 60 and 66, and the
+# net above from 30 to 48. The centre of the loads' box served worse than
+# the centroid (127 ps on one net), and the move alone left 88 ps.
+if {[info exists ::env(CTS_TRUNK_REACH)]} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set reach [expr {$::env(CTS_TRUNK_REACH) * $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set xs {}
+    set ys {}
+    set buffers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        if {![string match BUF* [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
+          set buffers 0
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "NULL" || !$buffers || [llength $xs] < $::env(CTS_TRUNK_LOADS)} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set furthest 0
+    foreach x $xs y $ys {
+      set furthest [expr {max($furthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$furthest <= $reach} continue
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set on_macro 0
+    foreach box $macros {
+      lassign $box left bottom right top
+      if {$centre_x > $left && $centre_x < $right && $centre_y > $bottom && $centre_y < $top} {
+        set on_macro 1
+      }
+    }
+    if {$on_macro} {
+      puts "cts_post: [$inst getName] left in place, since the centre of its loads lies on an SRAM"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {int($x + $centre_x - $driver_x)}] [expr {int($y + $centre_y - $driver_y)}]
+    replace_cell [get_cells [string map {\\[ [ \\] ]} [$inst getName]]] $::env(CTS_TRUNK_BUFFER)
+    set nearest 0
+    foreach x $xs y $ys {
+      set nearest [expr {max($nearest, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+    puts [format "cts_post: %-36s %3d loads, the furthest %5.1f um away, %5.1f um after the move" \
+      [$inst getName] [llength $xs] [expr {$furthest / $dbu}] [expr {$nearest / $dbu}]]
+    incr moved
+  }
+  puts "cts_post: $moved tree buffers moved to their loads and upsized"
+}
+
 # The port's driver reaches the root buffers over 50 um, so a buffer beside
 # each clock port takes the wire.
 if {[info exists ::env(CTS_PORT_BUFFER)]} {

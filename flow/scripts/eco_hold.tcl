@@ -72,6 +72,21 @@ check_placement -verbose
 # beside the new cells (DRT-1231), as in the ECO. Every signal wire is
 # therefore removed and the global routes are kept.
 set touched [touched_nets $block $cells_before $pins_before]
+
+# Where the repair changed nothing, the routed database of the ECO's first
+# pass stands, and the flow writes only its GDS (ECO_HOLD_KEEP_UNCHANGED,
+# set by the 900 MHz grade). Rerouting every wire with no change took about
+# 35 minutes there.
+if {[llength $touched] == 0 && [eco_cells $block] eq $cells_before && [eco_pins $block] eq $pins_before \
+      && [info exists ::env(ECO_HOLD_KEEP_UNCHANGED)] && $::env(ECO_HOLD_KEEP_UNCHANGED) eq "1"} {
+  global_route -end_incremental
+  set marker [open $::env(RESULTS_DIR)/eco_hold_unchanged w]
+  puts $marker "eco_hold: no cell or pin changed"
+  close $marker
+  puts "eco_hold: no cell or pin changed, so the routed database of the first pass stands"
+  exit 0
+}
+
 global_route -end_incremental
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

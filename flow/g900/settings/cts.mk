@@ -48,6 +48,12 @@ export CTS_SPLIT_BUFFER   = BUFx12f_ASAP7_75t_L
 # Leaf buffers over 20 um from their registers
 export CTS_LEAF_REACH     = 20
 
+# Tree buffers that drive 8 clock buffers or more, the furthest over 40 um
+# away: moved to the centroid of their loads and upsized
+export CTS_TRUNK_REACH    = 40
+export CTS_TRUNK_LOADS    = 8
+export CTS_TRUNK_BUFFER   = BUFx24_ASAP7_75t_L
+
 # Clock port buffer
 export CTS_PORT_BUFFER    = BUFx24_ASAP7_75t_L
 
