@@ -162,12 +162,18 @@ ECO1_RUN     := $(CURDIR)/build/signoff/warmouth_mtt_eco1
 ECO1_RECORD  ?=
 
 # The grade's flow runs beside the release's from the start, at its own
-# thread count, and is the longest. The release's sign-off run reads only
-# finished files, so it runs beside ECO 1's stages, with fewer jobs, since
-# two flows are running. ECO 1's sign-off, the release's own checks and
-# ECO 1's views run while the grade's flow ends, and the grade's sign-off,
-# checks and views follow it.
+# thread count. Each sign-off run reads only finished files, so it runs in
+# the background as soon as its database stands: the release's beside ECO 1's
+# stages (with fewer jobs, since two flows are running), ECO 1's beside the
+# release's own checks, and the grade's beside ECO 1's checks and views. The
+# own checks and views run one after another, since they share the flow's
+# log folder.
 SIGNOFF_BESIDE := signoff run signoff/warmouth_mtt.toml -j 4
+
+# $(1) the sign-off command and its arguments, $(2) the name of its output
+signoff_bg = ( $(1) > build/signoff/$(2).out 2>&1; echo $$? > build/signoff/$(2).status ) &
+signoff_wait = wait $(1); cat build/signoff/$(2).out; \
+	[ "$$(cat build/signoff/$(2).status 2>/dev/null)" = 0 ] || status=1
 
 signoff:
 	@mkdir -p build/signoff && rm -f build/signoff/*.status; \
@@ -176,22 +182,21 @@ signoff:
 		echo $$? > build/signoff/g900_flow.status ) & \
 	grade=$$!; status=0; \
 	$(MAKE) -C flow eco THREADS=$(THREADS) && $(MAKE) power-sources || status=1; \
-	( $(SIGNOFF_BESIDE) --out build/signoff/warmouth_mtt > build/signoff/warmouth_mtt.out 2>&1; \
-		echo $$? > build/signoff/warmouth_mtt.status ) & \
-	release=$$!; \
+	$(call signoff_bg,$(SIGNOFF_BESIDE) --out build/signoff/warmouth_mtt,warmouth_mtt) release=$$!; \
 	$(MAKE) eco1 THREADS=$(THREADS) || status=1; \
-	$(SIGNOFF_ECO1) $(ECO1_RECORD) --out $(ECO1_RUN) || status=1; \
-	wait $$release; cat build/signoff/warmouth_mtt.out; \
-	[ "$$(cat build/signoff/warmouth_mtt.status 2>/dev/null)" = 0 ] || status=1; \
+	$(call signoff_bg,$(SIGNOFF_ECO1) $(ECO1_RECORD) --out $(ECO1_RUN),warmouth_mtt_eco1) eco1=$$!; \
+	$(call signoff_wait,$$release,warmouth_mtt); \
 	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) -k final-checks eco1-checks FINAL_VARIANT=eco1 FINAL_RUN=$(ECO1_RUN) THREADS=$(THREADS) || status=1; \
 	$(MAKE) release-rebuild-check test-release-rebuild-check || status=1; \
+	wait $$grade; tail -5 build/signoff/g900_flow.out; \
+	[ "$$(cat build/signoff/g900_flow.status 2>/dev/null)" = 0 ] || status=1; \
+	$(call signoff_bg,$(SIGNOFF_900) $(G900_RECORD) --out $(G900_RUN),warmouth_mtt_900) g900=$$!; \
+	$(call signoff_wait,$$eco1,warmouth_mtt_eco1); \
+	$(MAKE) -k final-checks eco1-checks FINAL_VARIANT=eco1 FINAL_RUN=$(ECO1_RUN) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views VIEWS_VARIANT=eco1 THREADS=$(THREADS) || status=1; \
 	cp build/layout/eco1/handoff/ir_map.png build/layout/eco1/handoff/ir_map_VDD.csv \
 		build/layout/eco1/handoff/ir_map_VSS.csv build/views/ || status=1; \
-	wait $$grade; tail -5 build/signoff/g900_flow.out; \
-	[ "$$(cat build/signoff/g900_flow.status 2>/dev/null)" = 0 ] || status=1; \
-	$(SIGNOFF_900) $(G900_RECORD) --out $(G900_RUN) || status=1; \
+	$(call signoff_wait,$$g900,warmouth_mtt_900); \
 	$(MAKE) -k g900-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) test-g900-src test-g900-sdc || status=1; \
 	$(MAKE) g900-views THREADS=$(THREADS) || status=1; \

@@ -106,7 +106,7 @@ ECO_STAMP = $$(cat $(1)/6_1_fill.odb scripts/eco.tcl scripts/eco_common.tcl scri
 # $(1) the routed results, $(2) and $(3) the ECO's results and logs, $(4) ORFS
 # for the ECO's variant, $(5) the configuration files that set its options
 define timing_eco
-	@if [ -e $(2)/6_final.gds ] && [ "$$$$(cat $(2)/stamp 2>/dev/null)" = "$(call ECO_STAMP,$(1),$(5))" ]; then \
+	@if [ -e $(2)/6_final.gds ] && [ "$$(cat $(2)/stamp 2>/dev/null)" = "$(call ECO_STAMP,$(1),$(5))" ]; then \
 		echo "eco: the routed database and eco.tcl are unchanged, so the ECO stands"; exit 0; \
 	fi; \
 	rm -rf $(2) && mkdir -p $(2) && \
