@@ -130,6 +130,25 @@ g900-checks:
 	$(MAKE) clock-tree CLOCK_TREE_CONFIG=warmouth_mtt_900
 	$(MAKE) test-clock-tree
 
+# The placement and layout pictures of release 1.2 and the grade side by
+# side, written into runs/ by flow/scripts/layout_image.py from the placed
+# databases' DEF and the final DEF of ECO 1 and of the grade's ECO
+G900_PICTURES := $(CURDIR)/build/g900/pictures
+G900_PLATFORM := $(CURDIR)/build/platform/asap7_m7
+
+g900-pictures:
+	@mkdir -p $(G900_PICTURES)
+	PLACED_DB=build/flow/results/asap7/warmouth_mtt/base/3_place.odb PLACED_NETLIST=$(G900_PICTURES)/release_3_place.v \
+		PLACED_DEF=$(G900_PICTURES)/release_3_place.def openroad -no_splash -threads 1 -exit flow/scripts/placed_views.tcl
+	PLACED_DB=$(G900_ROOT)/base/3_place.odb PLACED_NETLIST=$(G900_PICTURES)/g900_3_place.v \
+		PLACED_DEF=$(G900_PICTURES)/g900_3_place.def openroad -no_splash -threads 1 -exit flow/scripts/placed_views.tcl
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(G900_PICTURES)/release_3_place.def runs/g900_placement.png \
+		--platform $(G900_PLATFORM) --floorplan flow/settings/floorplan.mk --beside $(G900_PICTURES)/g900_3_place.def \
+		--labels "Release 1.2, placed (850 MHz)" "900 MHz grade, placed"
+	$(PYTHON_EXE) flow/scripts/layout_image.py build/flow/results/asap7/warmouth_mtt/eco1/6_final.def runs/g900_layout.png \
+		--platform $(G900_PLATFORM) --floorplan flow/settings/floorplan.mk --beside $(G900_ROOT)/eco/6_final.def \
+		--labels "Release 1.2 (850 MHz)" "900 MHz grade"
+
 G900_VIEWS := $(CURDIR)/build/g900/views
 G900_VIEWS_TIMING := $(CURDIR)/build/g900/views_timing
 G900_HANDOFF = HANDOFF_BUILD=$(G900_VIEWS_TIMING) HANDOFF_VIEWS=$(G900_VIEWS) HANDOFF_SDC_DIR=$(G900_VIEWS) \

@@ -11,7 +11,7 @@ import shutil
 import struct
 import sys
 
-from release_hashes import BGNLIB, BGNSTR, ENDLIB, PROJECT_PATH, SOURCE_ATTRIBUTE, read_manifest
+from release_hashes import BGNLIB, BGNSTR, ENDLIB, LIB_CELL_DERATE, PROJECT_PATH, SOURCE_ATTRIBUTE, read_manifest
 
 PLACED = re.compile(rb"^\s*- (?!FILLER|TAP|PHY)\S+ \S+ [^;]*?\+ PLACED \( (\d+) \d+ \) \S+ ;", re.M)
 SITE   = 54
@@ -69,9 +69,48 @@ def other_checkout(source, target):
     print(f"bad_copies: {count} src attributes moved to the checkout /tmp/other/checkout in {target}")
 
 
+def derate_lines(source):
+    with open(source, "rb") as sdc:
+        lines = sdc.readlines()
+    derates = [number for number, line in enumerate(lines) if LIB_CELL_DERATE.match(line.rstrip(b"\n"))]
+    if len(derates) < 2:
+        stop(f"fewer than two library-cell derates in {source}")
+    return lines, derates
+
+
+# The first library-cell derate moved to the end of its run, as another run
+# of write_sdc may order them
+def reordered_derates(source, target):
+    lines, derates = derate_lines(source)
+    first = derates[0]
+    last = first
+    while last + 1 < len(lines) and LIB_CELL_DERATE.match(lines[last + 1].rstrip(b"\n")):
+        last += 1
+    if lines[first] == lines[last]:
+        stop(f"the run of derates in {source} starts and ends with the same line")
+    lines.insert(last, lines.pop(first))
+    with open(target, "wb") as sdc:
+        sdc.writelines(lines)
+    print(f"bad_copies: derate line {first + 1} moved to line {last + 1} in {target}")
+
+
+# One library-cell derate changed in its last digit
+def changed_derate(source, target):
+    lines, derates = derate_lines(source)
+    line = lines[derates[0]]
+    changed = re.sub(rb"(\d)(\s)", lambda match: str((int(match.group(1)) + 1) % 10).encode() + match.group(2), line, count=1)
+    if changed == line:
+        stop(f"no value in derate line {derates[0] + 1} of {source}")
+    lines[derates[0]] = changed
+    with open(target, "wb") as sdc:
+        sdc.writelines(lines)
+    print(f"bad_copies: derate line {derates[0] + 1} changed to {changed.decode().strip()} in {target}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=("moved-cell", "redated-gds", "other-checkout", "missing"))
+    parser.add_argument("case", choices=("moved-cell", "redated-gds", "other-checkout", "reordered-derates",
+                                          "changed-derate", "missing"))
     parser.add_argument("--manifest", required=True)
     parser.add_argument("--results", required=True)
     parser.add_argument("--file", required=True, help="the one file altered, as named in the manifest")
@@ -97,6 +136,10 @@ def main():
         redated_gds(source, target)
     elif args.case == "other-checkout":
         other_checkout(source, target)
+    elif args.case == "reordered-derates":
+        reordered_derates(source, target)
+    elif args.case == "changed-derate":
+        changed_derate(source, target)
     else:
         print(f"bad_copies: {args.file} left out of {args.out}")
 

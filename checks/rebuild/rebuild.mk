@@ -29,9 +29,10 @@ update-release-manifest:
 # Own checks on altered copies
 # -----------------------------------------------------------------------------
 
-# A DEF with one cell moved by a site and a missing netlist must fail. A GDS
-# whose dates alone differ, and a synthesized netlist whose sources lay in
-# another checkout, must pass.
+# A DEF with one cell moved by a site, a missing netlist and an SDC with one
+# library-cell derate changed must fail. A GDS whose dates alone differ, a
+# synthesized netlist whose sources lay in another checkout and an SDC whose
+# library-cell derates come in another order must pass.
 REBUILD_COPY = $(PYTHON) $(REBUILD_CHECKS)/bad_copies.py --manifest $(REBUILD_MANIFEST) --results $(REBUILD_RESULTS)
 
 test-release-rebuild-check:
@@ -57,5 +58,15 @@ test-release-rebuild-check:
 		{ echo "test-release-rebuild-check: the netlist's source paths were not changed"; exit 1; }
 	@$(REBUILD_CHECK) --results $(REBUILD_TESTS)/other_checkout --report $(REBUILD_TESTS)/other_checkout.rpt > /dev/null || \
 		{ echo "test-release-rebuild-check: the netlist from another checkout failed"; exit 1; }
-	@echo "test-release-rebuild-check: the moved cell and the missing netlist were rejected;" \
-		"new GDS dates and another checkout's source paths were not"
+	$(REBUILD_COPY) changed-derate --file base/6_final.sdc --out $(REBUILD_TESTS)/changed_derate
+	@if $(REBUILD_CHECK) --results $(REBUILD_TESTS)/changed_derate --report $(REBUILD_TESTS)/changed_derate.rpt > /dev/null; then \
+		echo "test-release-rebuild-check: the SDC with a changed derate passed"; exit 1; \
+	fi
+	@grep -q '^FAIL base/6_final.sdc: differs' $(REBUILD_TESTS)/changed_derate.rpt
+	$(REBUILD_COPY) reordered-derates --file base/6_final.sdc --out $(REBUILD_TESTS)/reordered_derates
+	@! cmp -s $(REBUILD_RESULTS)/base/6_final.sdc $(REBUILD_TESTS)/reordered_derates/base/6_final.sdc || \
+		{ echo "test-release-rebuild-check: the derates were not reordered"; exit 1; }
+	@$(REBUILD_CHECK) --results $(REBUILD_TESTS)/reordered_derates --report $(REBUILD_TESTS)/reordered_derates.rpt > /dev/null || \
+		{ echo "test-release-rebuild-check: the SDC with reordered derates alone failed"; exit 1; }
+	@echo "test-release-rebuild-check: the moved cell, the missing netlist and the changed derate were rejected;" \
+		"new GDS dates, another checkout's source paths and reordered derates were not"

@@ -77,13 +77,39 @@ def gds_chunks(path):
     yield data[start:]
 
 
+# OpenROAD's write_sdc gives the derates on library cells
+# (set_timing_derate ... [get_lib_cells ...]) in an order that changes from
+# run to run: run clean8 wrote the base variant's two fakeram_256x64 pairs
+# ahead of the fakeram_256x128 pairs that release 1.2's build wrote first.
+# Each run of such lines, which set independent values, is hashed sorted.
+# Every other line, and every character of these, is hashed as it stands.
+LIB_CELL_DERATE = re.compile(rb"^set_timing_derate .*\[get_lib_cells \{[^}]*\}\]$")
+
+
+def sdc_derate_chunks(path):
+    run = []
+    with open(path, "rb") as source:
+        for line in source:
+            if LIB_CELL_DERATE.match(line.rstrip(b"\n")):
+                run.append(line)
+                continue
+            if run:
+                yield b"".join(sorted(run))
+                run = []
+            yield line
+    if run:
+        yield b"".join(sorted(run))
+
+
 # What OpenROAD writes from the database (DEF, Verilog, SDC) holds no date,
-# version or path line, so it is hashed as it stands. The Yosys netlist's
-# version line is kept, because another tool version is another build.
+# version or path line, so it is hashed as it stands, but for the order of
+# the SDC's library-cell derates. The Yosys netlist's version line is kept,
+# because another tool version is another build.
 NORMALISATIONS = {
     "none": file_chunks,
     "yosys-src": yosys_chunks,
     "gds-dates": gds_chunks,
+    "sdc-derates": sdc_derate_chunks,
 }
 
 
