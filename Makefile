@@ -183,8 +183,8 @@ ECO1_RECORD  ?=
 # The grade's flow runs beside the release's from the start, at its own
 # thread count. Each sign-off run reads only finished files, so it runs in
 # the background as soon as its database stands: the release's beside ECO 1's
-# stages (with fewer jobs, since two flows are running), ECO 1's beside the
-# release's own checks, and the grade's beside ECO 1's checks and views. The
+# stages (with fewer jobs, since two flows are running), and ECO 1's and the
+# grade's, which compares with ECO 1's database, once ECO 1 is built. The
 # own checks and views run one after another, since they share the flow's
 # log folder.
 SIGNOFF_BESIDE := signoff run signoff/warmouth_mtt.toml -j 4
@@ -204,12 +204,12 @@ signoff:
 	$(call signoff_bg,$(SIGNOFF_BESIDE) --out build/signoff/warmouth_mtt,warmouth_mtt) release=$$!; \
 	$(MAKE) eco1 THREADS=$(THREADS) || status=1; \
 	$(call signoff_bg,$(SIGNOFF_ECO1) $(ECO1_RECORD) --out $(ECO1_RUN),warmouth_mtt_eco1) eco1=$$!; \
-	$(call signoff_wait,$$release,warmouth_mtt); \
-	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) release-rebuild-check test-release-rebuild-check || status=1; \
 	wait $$grade; tail -5 build/signoff/g900_flow.out; \
 	[ "$$(cat build/signoff/g900_flow.status 2>/dev/null)" = 0 ] || status=1; \
 	$(call signoff_bg,$(SIGNOFF_900) $(G900_RECORD) --out $(G900_RUN),warmouth_mtt_900) g900=$$!; \
+	$(call signoff_wait,$$release,warmouth_mtt); \
+	$(MAKE) -k final-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) release-rebuild-check test-release-rebuild-check || status=1; \
 	$(call signoff_wait,$$eco1,warmouth_mtt_eco1); \
 	$(MAKE) -k final-checks eco1-checks FINAL_VARIANT=eco1 FINAL_RUN=$(ECO1_RUN) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views VIEWS_VARIANT=eco1 THREADS=$(THREADS) || status=1; \
