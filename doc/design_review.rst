@@ -242,7 +242,7 @@ are listed below with the run that covers each.
      - The grade keeps the specification's outside delays (590, 530, 470
        and 640 ps), and the shorter cycle comes out of the block's share.
      - Sign-off timing of ``warmouth_mtt_900``, ``make path-groups`` on
-       the grade
+       the grade (run clean8)
    * - G2
      - Sign-off holds port registers within 5% of the period of the mean
        clock arrival, 55.6 ps at 1111 ps. Release 1.2 reads 53.3 ps because
@@ -252,7 +252,8 @@ are listed below with the run that covers each.
      - Port registers and the clock gates ahead of them take no useful
        skew, the return bus's early offset is set again against 55.6 ps,
        and the request and run inputs are closed in the RTL.
-     - Sign-off ``clocks`` on the grade, ``make hold-buffers``
+     - Sign-off ``clocks`` on the grade, ``make hold-buffers`` (run
+       clean8)
    * - G3
      - The clock tree was counted as a setup lever. Its trunk nets are
        common to launch and capture, so reconvergence pessimism removal
@@ -266,8 +267,9 @@ are listed below with the run that covers each.
        line store to ``held_tail`` and the request and run gate enables.
        The tree keeps slew targets for quality, and hold buffers are
        counted by class against release 1.2's.
-     - Path groups before and after the patch, bench, coverage, mutants
-       and equivalence on the patched RTL, ``make clock-tree``
+     - Path groups before and after the patch (runs g900_trial,
+       g900_patched_place, clean8), bench, coverage, mutants and
+       equivalence on the patched RTL and ``make clock-tree`` (run clean8)
 
 The same reading found that the shift constraints bound the crossings to
 1176 ps, which must follow the grade's 1111 ps. It recomputed as sound the

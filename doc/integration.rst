@@ -668,16 +668,22 @@ delays of the ports stay as the specification gives them.
 The registers and their reset values, and the bench's view of every port,
 are release 1.2's. The grade's RTL patch adds 37 registers inside the block,
 and its scan chains are stitched anew, so the chain lengths and the scan
-chain file differ from release 1.2's. The clock tree is about 100 ps deeper
-than release 1.2's, so the mean clock arrivals, from which the hand-off SDC
-counts the port budgets, are later (run g900_s7: ``clk_core`` 430.3 ps at SS,
-328.9 ps at TT, 271.8 ps at FF; ``clk_fabric`` 181.6, 134.9 and 109.2 ps).
+chain file differ from release 1.2's. The clock tree is about 60 ps deeper
+than release 1.2's at SS, so the mean clock arrivals, from which the
+hand-off SDC counts the port budgets, are later (run clean8: ``clk_core``
+390.8 ps at SS, 299.6 ps at TT, 248.1 ps at FF; ``clk_fabric`` 181.5, 134.8
+and 109.2 ps). A top level that balances its clock to the block's must use
+the grade's SDC files and views, not release 1.2's.
 
 ``make g900-views`` writes the grade's views into ``build/g900/views``, with
-the same files and checks as section 1. From run g900_s7's database the
-abstract LEF and the pin order file were byte-identical to release 1.2's,
-and the timing views held within 0.2 ps of optimism and 7.9 ps of
-pessimism at the hand-off conditions and both off-points. The Liberty
-views, the netlist, the SPEF, the SDC files' clock arrivals and the scan
-chain file differ from release 1.2's. The grade is not signed off, so no
-view of it is handed over yet.
+the same files and checks as section 1, and they are the grade's hand-off.
+From run clean8's database (signed off, 3fac243 to ca7607a), the abstract
+LEF and the pin order file are byte-identical to release 1.2's, built in
+the same run, and the timing views hold within 0.2 ps of optimism (early
+clock-to-output of ``ahb_hrdata[9]``, ``shift`` TT, ``BUFx2`` and 20 fF)
+and 6.5 ps of pessimism (input hold of ``scan_in[12]``, ``shift`` SS,
+``BUFx12f`` and 2 fF) at the hand-off conditions and both off-points, in
+both modes at every corner. The hand-off SDC in plain OpenSTA gives
+sign-off's slack to 0.0 ps in all 12 checks. The GDS, the Liberty views, the netlist, the SPEF, the
+SDC files (their clock arrivals and the grade's 1111 ps), the scan chain
+file and the IR map differ from release 1.2's.

@@ -29,3 +29,7 @@ g900_trial,2f3d524 with eco/rtl.patch (no grade patch),3_place at 1111 ps (ideal
 g900_patched_place,2f3d524 with eco/rtl.patch and g900/rtl.patch,3_place at 1111 ps (ideal clocks; register +137.7 ps; SRAM inputs +150.8 ps),137.7,0.0,,,,,15212,g900.rst
 g900_s7,2f3d524 with eco/rtl.patch and g900/rtl.patch,eco 6_final of the ECO's first pass (flow at 5195e43; ECO at 07b1cc1; signoff copy of warmouth_mtt_900.toml: SIGNOFF FAIL on slack and record; 29 passed),-5.5,-5.5,,12.7,0,0,6912,g900.rst
 clean7,2f3d524,eco 6_final (release 1.1 database rebuilt from an empty build at 5195e43; release-rebuild-check: base and eco files equal to the manifest; not signed off again; eco1 not rebuilt),,,,,,,,g900.rst
+g900_c5,2f3d524 with eco/rtl.patch and g900/rtl.patch,5_1_grt trial from the patched placement with the trunk move (33603a7; tree nets 53-67 ps placement and 68-88 ps global-route estimate at SS; 1805 hold buffers after the tree; no overflow),0.2,0.0,,,0,,,g900.rst
+clean8,2f3d524 with eco/rtl.patch,eco1 6_final (make signoff from an empty build: started at 33603a7; again at 3fac243 and at ca7607a after two fixes; SIGNOFF PASS warmouth_mtt (30) and warmouth_mtt_eco1 (31); release-rebuild-check: 17 of 17 files as in release 1.2's build),38.9,0.0,,8.6,0,0,6625,g900.rst
+clean8_g900,2f3d524 with eco/rtl.patch and g900/rtl.patch,eco 6_final of the grade (same make signoff; trunk move of 33603a7; ECO hold pass changed nothing; SIGNOFF PASS warmouth_mtt_900 with 30 checks and its record row written; tree nets 77.6 ps at SS; power 35.15 mW),18.6,0.0,,9.5,0,0,6897,g900.rst
+clean8_release,2f3d524 with eco/rtl.patch and g900/rtl.patch,signoff run --release of warmouth_mtt; warmouth_mtt_eco1 and warmouth_mtt_900 at dc8b1eb on run clean8's databases: SIGNOFF PASS (30; 31; 31 checks),18.6,0.0,,9.5,0,0,6897,g900.rst

@@ -12,28 +12,93 @@ M1 to M7, with seven SRAMs (six `fakeram_256x128`, one `fakeram_256x64`).
 
 ![Final layout: SRAMs, cell density, the notch and the M7 supply straps](runs/layout.png)
 
+## Release 1.3
+
+Release 1.3 is commit dc8b1eb, the sign-off record of the grade; the
+commits after it add documents and pictures only. It adds the 900 MHz grade
+`warmouth_mtt_900` as a second configuration beside release 1.2, which stays as it was:
+release 1.2's function (the frozen RTL with `eco/rtl.patch`, `ID`
+0x4D54_5402) closed at 1111 ps at the same corner, margins and outside
+delays, in release 1.2's slot (same outline, pins, pin order, power grid
+and M7 feed points; specification, section 14). The grade has a flow of
+its own from synthesis (`make g900`, `build/g900`, 7 threads), an RTL patch
+on release 1.2's sources for the paths that the shorter cycle leaves short
+(`g900/rtl.patch`, 37 registers, hit latency still 10 cycles), a clock tree
+built for slew, and the timing ECO timing on the database's own
+extraction. `make signoff` now builds and signs off all three
+configurations, and the project gains the clock-tree record
+(`make clock-tree`), the exact rebuild check of the 850 MHz release
+(`make release-rebuild-check`) and one drawing script for every layout
+picture. The grade's record is `runs/g900.rst`.
+
+Run clean8 is a clean clone with an empty `build/`, in which `make signoff
+G900_RECORD=--record` was started three times (`runs/g900.rst`, section
+2.6). The first start, at 33603a7, built release 1.1's database, its timing
+ECO and the grade from synthesis side by side (the release's flow and ECO
+in about 2 h, the grade's in 2 h 18 min), after which a fault in the
+timing ECO's stand check made ECO 1's target run the release's ECO again;
+it was stopped after 3 h 5 min. The second, at 3fac243 with the check
+mended, found the flows standing, built ECO 1 and read SIGNOFF PASS for the
+release and ECO 1, but the release rebuild check failed on the order of two
+pairs of derate lines in one SDC file, which OpenROAD writes in no fixed
+order; it was stopped after 38 min. The third, at ca7607a with that check
+mended (9357606), found everything built standing
+but the sign-off runs, checks and views, and returned 0 after 1 h 25 min:
+"SIGNOFF PASS warmouth_mtt: 30 passed", "SIGNOFF PASS warmouth_mtt_eco1: 31
+passed" and "SIGNOFF PASS warmouth_mtt_900: 30 passed" (its `record` row
+written by that run, dc8b1eb), with every own check, view check and model
+check of the three passing. From the first start to that end the run took
+5 h 8 min of wall time, 1 h 5 min of it in the release's second ECO. At
+dc8b1eb, `signoff run --release` of each configuration on those databases
+(a clone of dc8b1eb using run clean8's `build/`) read "SIGNOFF PASS
+warmouth_mtt: 30 passed; not applicable: frozen, antenna, levels, faults",
+"SIGNOFF PASS warmouth_mtt_eco1: 31 passed; not applicable: antenna,
+levels, faults" and "SIGNOFF PASS warmouth_mtt_900: 31 passed; not
+applicable: antenna, levels, faults". No row stands in `signoff/pending` or
+`tb/pending`.
+
+| | 850 MHz (release 1.2, ECO 1) | 900 MHz grade |
+|---|---|---|
+| Configuration | `signoff/warmouth_mtt_eco1.toml` | `signoff/warmouth_mtt_900.toml` |
+| `clk_core` | 1176 ps | 1111 ps |
+| Sign-off (run clean8) | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 30 checks passed (row recorded by that run) |
+| Setup SS / TT / FF | +38.9 / +192.4 / +257.4 ps | +18.6 / +150.1 / +206.9 ps |
+| Hold SS / TT / FF | +30.3 / +17.9 / +8.6 ps | +31.2 / +18.6 / +9.5 ps |
+| Paths after an SRAM read (60 ps at SS) | +112.2 ps (line banks) | +95.5 ps (line banks) |
+| Power on the workload | 33.04 mW (reported) | 35.15 mW (goal 36.0 mW) |
+| Static drop at SS (3% a rail) | 2.52% (VSS), 2.43% (VDD) | 2.69% (VSS), 2.60% (VDD) |
+| SLVT share (35% for the grade) | 14.0% | 12.2% |
+| Clock tree at SS: tree nets / sinks | 246.7 / 76.7 ps (recorded) | 77.6 / 39.8 ps (targets 100 / 60 ps) |
+| Hold buffers | 3,120 | 4,711 (every class grows, `runs/g900.rst`, section 5) |
+| Placed cells | 43,501 | 45,743 |
+| Hand-off | ECO 1's database: `make views`, `build/views` | the grade's database: `make g900-views`, `build/g900/views` |
+
+The 850 MHz figures are release 1.2's, which run clean8 rebuilt: the
+release database, its timing ECO and ECO 1 matched the manifest of release
+1.2's build file for file (`make release-rebuild-check`, 17 files). The hand-off of each grade is its routed database's views: GDS,
+abstract, a late and an early Liberty view for each mode and corner,
+netlist, SPEF, SDC for each mode and corner, pin order, scan chains and the
+IR map at SS (`doc/integration.rst`; section 10 for the grade and which of
+its views differ from release 1.2's). The abstract and the pin order are
+the same for both.
+
+![Release 1.2 and the 900 MHz grade, placed](runs/g900_placement.png)
+
+![Release 1.2 and the 900 MHz grade, final layouts](runs/g900_layout.png)
+
+Both pictures are drawn by `make g900-pictures` from run clean8's databases.
+
+### Release 1.2
+
 Release 1.2 is commit 4e05343. It adds the fault-offset register
 (`FAULT_OFFSET` at 0x028, the `run_offset` of the fault run that
 `FAULT_INFO` holds) and the `ID` revision 0x02 as a functional ECO on the
 routed database of release 1.1 (ECO 1). The hand-off is the ECO's database.
-In run clean6, `make signoff` ran in a clean checkout whose `build/` held
-the flow results of run clean5 (the release 1.1 database, built from an
-empty `build/`); their inputs are unchanged, so the flow stages stood. At
-c2cc146, `make signoff ECO1_RECORD=--record` built the ECO, read
-**SIGNOFF PASS** for both configurations and wrote the ECO's row of
-`runs/signoff.csv` (de1ab75), and every own check passed on both databases,
-but it returned 2: the views' SDC check had compared the ECO's hand-off SDC
-with the release's sign-off run. With that fixed, `make signoff` at 4e05343
-in the same checkout found the ECO's database standing and returned 0 in
-53 minutes: "SIGNOFF PASS warmouth_mtt: 30 passed; not applicable: frozen,
-antenna, levels, faults" on the release database, unchanged, and "SIGNOFF
-PASS warmouth_mtt_eco1: 31 passed; not applicable: antenna, levels,
-faults" on the ECO's database, with every own check, view check and model
-check passing on it. `signoff run --release` of each configuration on that
-database, at de1ab75, read "SIGNOFF PASS warmouth_mtt: 30 passed; not
-applicable: frozen, antenna, levels, faults" and "SIGNOFF PASS
-warmouth_mtt_eco1: 31 passed; not applicable: antenna, levels, faults". No
-row stands in `signoff/pending`. The release RTL is frozen at 2f3d524 and
+In run clean6, `make signoff` at 4e05343, in a checkout whose flow results
+came from run clean5 (the release 1.1 database, built from an empty
+`build/`), returned 0 with "SIGNOFF PASS warmouth_mtt: 30 passed" and
+"SIGNOFF PASS warmouth_mtt_eco1: 31 passed", and `signoff run --release` of
+each at de1ab75 read SIGNOFF PASS. The release RTL is frozen at 2f3d524 and
 held in the lock.
 
 Since release 1.1 (214f7bc), the RTL, bench and model change is kept as
@@ -47,50 +112,19 @@ the new and rewired nets with every other wire held, and ORFS's fill,
 extraction and GDS steps follow. Sign-off counts 159 cells added, none
 moved, removed or resized, and 286 nets rerouted, against goals of 306 and
 484 (twice the plan's 153 cells and 242 nets, specification, section 13).
-The timing views now hold the bounds away from the hand-off conditions too:
+The timing views hold the bounds away from the hand-off conditions too:
 their arcs are indexed by the clock pin's transition and fitted over three
 drivers, and `make model-check` judges `BUFx2` with 20 fF and `BUFx12f` with
 2 fF in every mode and corner. The run record is `runs/eco1.rst`.
 
 ![ECO 1: the new cells in orange, in the counters and the register slave (left) and beside the run outputs (right)](runs/eco1_layout.png)
 
-## 900 MHz grade (release 1.3, not yet signed off)
-
-`warmouth_mtt_900` is release 1.2's function closed at 900 MHz (`clk_core`
-1111 ps, same corner, margins and outside delays) in release 1.2's slot:
-same outline, pins, pin order and M7 feed points (specification, section
-14). It is built from synthesis in a flow of its own (`make g900`,
-`build/g900`, 7 threads) with an RTL patch on release 1.2's sources
-(`g900/rtl.patch`), a clock tree built for slew, and the timing ECO timing
-on the database's own extraction. It is **not signed off yet**. The latest
-reading is run g900_s7 (flow stages at 5195e43, timing ECO at 07b1cc1, its first
-pass only), through a copy of `signoff/warmouth_mtt_900.toml` pointed at
-that database: "SIGNOFF FAIL warmouth_mtt_900: 29 passed; failed: slack,
-record", with one setup path 5.5 ps short at SS (`hrd_rsp_valid` to the
-return gate's enable) and no row of the grade in `runs/signoff.csv` yet.
-The tree change that takes that path to +29.1 ps after the tree (commit
-6d9e4cc) has not been routed. The run record is `runs/g900.rst`.
-
-| Target | Bound | Run g900_s7 |
-|---|---|---|
-| Setup SS / TT / FF | no negative slack | -5.5 (one endpoint) / +109.0 / +169.5 ps |
-| Hold SS / TT / FF | no negative slack | +27.0 / +19.1 / +12.7 ps |
-| Paths after an SRAM read | 60 ps at SS | +68.3 ps worst (descriptor read) |
-| Tree nets, sinks at SS | 100 ps, 60 ps | 127.3 ps (missed, free-tree trunk), registers 43.4, gates 32.6, SRAMs 27.2 ps |
-| Power on the workload | at most 36.0 mW | 35.46 mW |
-| Static drop at SS | at most 3% a rail | 2.69% (VSS) |
-| SLVT share | at most 35% | 12.2% |
-| Hold buffers | by class against release 1.2's 3,120 | 4,677 (every class grows, `runs/g900.rst`, section 5) |
-| Frozen against release 1.2 | ports, pins, pin order, outline | no change |
-| Bench at 1.111 ns, coverage, mutants, equivalence | sign-off bars | pass; hit latency 10 cycles |
-| Views of that database | abstract and pin order as release 1.2's; views within 1 ps optimism and 23.5 ps pessimism | abstract LEF and pin order byte-identical; hand-off SDC equal to sign-off to 0.0 ps; worst optimism 0.2 ps, pessimism 7.9 ps |
-
-![Release 1.2 and the 900 MHz grade](runs/g900_layout.png)
-
 ## Targets and measured results
 
-Figures come from the ECO's database in run clean6 unless the last column
-says otherwise. The release database of run clean6 repeats run clean5's
+This table is release 1.2's (850 MHz). Figures come from the ECO's
+database in run clean6 unless the last column says otherwise; run clean8
+rebuilt that database and its sign-off run read the same slack, power and
+drop. The release database of run clean6 repeats run clean5's
 (release 1.1); the ECO's figures against it are in `runs/eco1.rst`. The
 table of runs is `runs/runs.csv`.
 
@@ -158,29 +192,32 @@ Closed:
   corner, judged at the hand-off conditions and at two off-points, netlist,
   SPEF, one standalone SDC for each mode and corner, the pin order, the
   scan chains and the IR map at SS (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone of 0cf78a2, with an empty HOME, passed in
-  19 min 56 s on an idle machine (and on 28e6bc5 in 22 min, beside the
-  grade's flow and a release rebuild).
-  It now also places the grade beside the release, runs the grade's early
-  sign-off, its lock, design and bench at 1.111 ns, and the checks of its
-  constraint derivation and RTL patch.
-- The release still builds exactly: run clean7, from an empty `build/` at
-  5195e43, rebuilt release 1.1's database with every file of the release
-  manifest for it equal (`make release-rebuild-check`, `runs/g900.rst`,
-  section 7). ECO 1 was not rebuilt there.
+- The 900 MHz grade (`warmouth_mtt_900`, release 1.3): its own flow from
+  synthesis to GDS with 16 scan chains, the RTL patch, the clock tree with
+  its slew targets met at SS, the timing ECO on the database's own
+  extraction, SIGNOFF PASS in run clean8 (and with `--release`), and its
+  own checks there: scan shift through all 16 chains, the four-state reset,
+  layers, outline and pins, path groups, the clock-tree record and hold
+  buffers by class, and its hand-off views with their checks.
+- CI: `.ci/run` on a clean clone of dc8b1eb, with an empty HOME, passed
+  in 18 min 23 s, beside the last view checks of run clean8. It places the
+  grade beside the release, runs the grade's early sign-off, its lock,
+  design and bench at 1.111 ns, and the checks of its constraint derivation
+  and RTL patch.
+- The release still builds exactly: in run clean8, from an empty `build/`,
+  release 1.1's database, its timing ECO and ECO 1 matched all 17 files of
+  the release manifest (`make release-rebuild-check`).
 
-Open for the 900 MHz grade (release 1.3):
-- Sign-off of `warmouth_mtt_900`: one setup path of 5.5 ps at SS and no
-  recorded row. The gate-buffer change of 6d9e4cc is to be routed.
-- The tree-net slew target (127.3 ps on the free tree's trunk, against
-  100 ps).
-- Hold buffers grow in every class (4,677 against 3,120).
-- `make signoff` from an empty `build/` with all three configurations, and
-  `signoff run --release` of each, have not been run. The grade's views
-  were made from run g900_s7's database, which is not signed off.
+Open for the 900 MHz grade:
+- Hold buffers grow in every class (4,711 against 3,120); the causes were
+  not separated by a run, and that of the input-port class is not known
+  (`runs/g900.rst`, section 5).
 - The mutant draws with seeds 11, 23 and 37 on the patched RTL leave
   survivors, one of them (seed 11 no. 99) new to the draws; the bench is
   locked for this job (`runs/g900.rst`, section 8).
+- `make signoff` has not been timed from an empty `build/` in one piece at
+  the release commit: run clean8 was started three times across two fixes
+  (5 h 8 min of wall time in all, with the release's ECO run twice).
 
 Open, and not judged by `signoff`:
 - Six mutants of sign-off's draws with seeds 11, 23 and 37 survive, on the
@@ -188,9 +225,11 @@ Open, and not judged by `signoff`:
   reasoning, not by proof, two change only the order of host reads and one
   only the instant a register read samples, which the specification leaves
   free (`runs/mutants_draws.rst`, `doc/verification.rst`, section 8).
-- The SRAM clock pins and the tree's trunk nets are over 60 ps of slew at
-  SS (76.7 ps at SS and 62.8 ps at TT on the SRAM clock pins, up to 246.7 ps at a trunk buffer input); no limit of the specification applies to them, and
-  the ECO changed the tree only by its new sinks.
+- In release 1.2 the SRAM clock pins and the tree's trunk nets are over
+  60 ps of slew at SS (76.7 ps at SS and 62.8 ps at TT on the SRAM clock
+  pins, up to 246.7 ps at a trunk buffer input); no limit of the
+  specification applies to the release's, and ECO 1 changed the tree only
+  by its new sinks.
 - The timing views are fitted at three drivers and one load. An off-point
   between them was recorded, not judged (`make model-offpoint`).
 - The release's timing ECO still estimates clock arrivals late at FF, and
@@ -218,7 +257,7 @@ rumur (Debian's package, for `make model`).
 | `make model` | the Murphi models |
 | `make formal` | the counter-wrap proof and its refuted copy |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make signoff` | the release's and the grade's flows side by side, then ECO 1, the sign-off run of all three configurations, the own checks of each final layout, the release rebuild check, and the hand-off views of release 1.2 and of the grade with their checks; fails if any fails, which it does while the grade is open |
+| `make signoff` | the release's and the grade's flows side by side, then ECO 1, the sign-off run of all three configurations (each in the background once its database stands), the own checks of each final layout, the release rebuild check, and the hand-off views of release 1.2 and of the grade with their checks; fails if any fails. `G900_RECORD=--record` writes the grade's row of `runs/signoff.csv` |
 | `make eco1-src` | ECO 1's patches applied to a copy of the release's sources in `build/eco1/src` |
 | `make eco1` | ECO 1 on the release database: the patched RTL synthesized for equivalence, the edit, routing, fill and GDS |
 | `make eco1-function` | lock, design, bench and mutants of the patched RTL through `signoff` |
