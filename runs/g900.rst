@@ -288,9 +288,9 @@ SRAM clock pin       76.7          27.2        27.4        60
 Run g900_s7 missed the tree-net target on the free tree's trunk
 (``clknet_2_3_0_clk_core_regs``, a BUFx12f with 14 to 17 loads). With the
 trunk move of 2.3, run clean8 meets all four targets at SS, and its worst
-tree net is 73.9 ps at TT and 73.2 ps at FF. These clean8 figures were read
-on the extraction of the grade's early sign-off run (2.6), which is the
-same database. Insertion delay and skew in func mode, late rising arrival
+tree net is 73.9 ps at TT and 73.2 ps at FF. ``make clock-tree`` in run
+clean8's ``make signoff`` gave these figures, as did a reading on the
+extraction of the grade's early sign-off run (2.6). Insertion delay and skew in func mode, late rising arrival
 in ps:
 
 ======  ====================  =============  =============  =============
