@@ -966,9 +966,10 @@ slew and no register, clock gate or SRAM clock pin over 60 ps. Release 1.2
 reads 246.7 ps on a trunk net of the splitter's capture branch and 76.7 ps at
 the SRAM clock pins.
 
-The grade's tree keeps the release's method (SRAM clock pins held off the
+The grade's tree keeps release 1.2's method (SRAM clock pins held off the
 builder and hung on register leaves, gated and free branches balanced by
-delay buffers) and adds the following, each set in the grade's settings:
+delay buffers) and adds the following, each set in the grade's settings.
+Release 1.4's 850 MHz block builds its tree with the same settings:
 
 - clock gates clustered within 40 um,
 - the registers of a gate that lie in a channel between SRAMs built as a tree
@@ -984,7 +985,8 @@ delay buffers) and adds the following, each set in the grade's settings:
 
 Port registers and the clock gates ahead of them take no useful skew. The
 return bus's registers are clocked early, as in the release, to spare hold
-buffers, with an advance of 30 ps against the 55.6 ps window.
+buffers, with an advance of 30 ps against the 55.6 ps window. The 850 MHz
+block keeps its advance of 40 ps against its 58.8 ps window.
 
 14.4 Timing repair
 ------------------

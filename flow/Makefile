@@ -50,7 +50,8 @@ $(PLATFORM)/config.mk: platform/derive_platform.py
 # last run, removes the results from the first changed stage on, and dates
 # the kept ones after the sources.
 RESTART = $(PYTHON_EXE) scripts/restart.py --project $(PROJECT_DIR) --results $(RESULTS) --logs $(LOGS) \
-	--design eco2/design.json --add grt=flow/release/config.mk --add grt=flow/hooks/grt_pre.tcl
+	--design eco2/design.json --add cts=flow/release/config.mk --add cts=flow/g900/settings/cts.mk \
+	--add grt=flow/hooks/grt_pre.tcl
 
 restart:
 	@mkdir -p $(RESULTS)

@@ -3,7 +3,22 @@
 # ORFS design configuration of the 850 MHz block
 # =============================================================================
 
-include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../config.mk
+RELEASE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(RELEASE_DIR)/../config.mk
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The tree is built as the grade's (its settings/cts.mk), with the release's
+# own 40 ps advance of the return bus. With the flow's stock settings the
+# builder hung line bank 3, both descriptor SRAMs and the splitter's capture
+# gate on one leaf 132 um wide (run clean9). Timed on the global routes,
+# that leaf reached bank 3's clock pin after 74 ps of wire with 195 ps of
+# slew, and the block read -534 ps of setup and -167 ps of hold before any
+# repair, against +118 ps after placement.
+include $(RELEASE_DIR)/../g900/settings/cts.mk
+export CLOCK_PORT_ADVANCE = 40
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -16,6 +16,12 @@ set block [ord::get_db_block]
 set eco_setup_margin 45
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
+# The same reserve over the line banks as the 850 MHz block's global route
+# (hooks/grt_pre.tcl), for both flows' incremental routes.
+if {![info exists ::env(BANK_ROUTE_ADJUSTMENT)]} {
+  set ::env(BANK_ROUTE_ADJUSTMENT) 0.05
+}
+source $::env(FLOW_DIR)/hooks/grt_pre.tcl
 
 # Port budgets from the finished tree
 set ::clock_tree_built 1
@@ -302,7 +308,13 @@ puts "eco: $changed_cells cells added, moved or resized, [llength $touched] nets
 # points beside new cells (DRT-1231). Every signal wire is therefore removed,
 # the global routes are kept, and ORFS's own detailed routing, fill and final
 # steps run on the result in the eco variant.
-global_route -end_incremental
+# The incremental route may end one track over in a few gcells: the grade's
+# ECO of run clean9 stopped there (GRT-0116) over line banks and descriptor
+# SRAMs, where only M6 runs across. A full global route in its place ended
+# with no overflow, but by detours that read -406 ps of setup on the
+# estimate. The incremental result is kept, and detailed routing, which
+# reroutes every signal wire from these guides, must end with no violation.
+global_route -end_incremental -allow_congestion
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

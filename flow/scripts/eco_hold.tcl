@@ -17,6 +17,11 @@ source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
+# The ECO's reserve over the line banks (eco.tcl)
+if {![info exists ::env(BANK_ROUTE_ADJUSTMENT)]} {
+  set ::env(BANK_ROUTE_ADJUSTMENT) 0.05
+}
+source $::env(FLOW_DIR)/hooks/grt_pre.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -79,7 +84,7 @@ set touched [touched_nets $block $cells_before $pins_before]
 # 35 minutes there.
 if {[llength $touched] == 0 && [eco_cells $block] eq $cells_before && [eco_pins $block] eq $pins_before \
       && [info exists ::env(ECO_HOLD_KEEP_UNCHANGED)] && $::env(ECO_HOLD_KEEP_UNCHANGED) eq "1"} {
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   set marker [open $::env(RESULTS_DIR)/eco_hold_unchanged w]
   puts $marker "eco_hold: no cell or pin changed"
   close $marker
@@ -87,7 +92,9 @@ if {[llength $touched] == 0 && [eco_cells $block] eq $cells_before && [eco_pins 
   exit 0
 }
 
-global_route -end_incremental
+# The guides may carry the ECO's overflow of one track (eco.tcl), which
+# detailed routing resolves.
+global_route -end_incremental -allow_congestion
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
