@@ -109,8 +109,28 @@ define timing_eco
 	echo "$(call ECO_STAMP,$(1),$(5))" > $(2)/stamp
 endef
 
+# scripts/eco_vt_hold.tcl then times hold at the fast corner alone, as
+# sign-off does, and mends what it finds by threshold swaps, which change no
+# wire; ORFS's fill, final report and GDS steps run once more. It keeps the
+# ECO's routed database as 5_route_before_vt.odb and always starts there.
+# The grade's sign-off read no hold miss after its ECO, so its flow has no
+# such step.
+VT_STAMP = $$(cat $(1)/stamp scripts/eco_vt_hold.tcl | sha256sum | cut -c1-20)
+
+# $(1) the ECO's results, $(2) ORFS for the ECO's variant
+define vt_hold
+	@if [ "$$(cat $(1)/vt_stamp 2>/dev/null)" = "$(call VT_STAMP,$(1))" ]; then \
+		echo "eco_vt_hold: the ECO and eco_vt_hold.tcl are unchanged, so the swaps stand"; exit 0; \
+	fi; \
+	[ -e $(1)/5_route_before_vt.odb ] || cp $(1)/5_route.odb $(1)/5_route_before_vt.odb; \
+	$(2) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_hold && \
+	$(2) do-finish do-gds && \
+	echo "$(call VT_STAMP,$(1))" > $(1)/vt_stamp
+endef
+
 eco: finish
 	$(call timing_eco,$(RESULTS),$(ECO_RESULTS),$(ECO_LOGS),$(ECO_ORFS),config.mk release/config.mk)
+	$(call vt_hold,$(ECO_RESULTS),$(ECO_ORFS))
 
 # -----------------------------------------------------------------------------
 # ECO 1: the fault-offset register on the release database
