@@ -115,7 +115,7 @@ endef
 # ECO's routed database as 5_route_before_vt.odb and always starts there.
 # The grade's sign-off read no hold miss after its ECO, so its flow has no
 # such step.
-VT_STAMP = $$(cat $(1)/stamp scripts/eco_vt_hold.tcl | sha256sum | cut -c1-20)
+VT_STAMP = $$(cat $(1)/stamp scripts/eco_vt_hold.tcl scripts/eco_vt_apply.tcl | sha256sum | cut -c1-20)
 
 # $(1) the ECO's results, $(2) ORFS for the ECO's variant
 define vt_hold
@@ -124,6 +124,7 @@ define vt_hold
 	fi; \
 	[ -e $(1)/5_route_before_vt.odb ] || cp $(1)/5_route.odb $(1)/5_route_before_vt.odb; \
 	$(2) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_hold && \
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply && \
 	$(2) do-finish do-gds && \
 	echo "$(call VT_STAMP,$(1))" > $(1)/vt_stamp
 endef

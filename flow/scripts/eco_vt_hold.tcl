@@ -12,9 +12,13 @@
 # with the fast corner loaded alone (CORNERS=fast), on the extraction of
 # the routed database, and slows the data cells of each path under the
 # margin by one threshold flavour (SLVT to LVT to RVT) at a time. A flavour
-# has the same footprint and pins, so no wire changes. It reads and writes
-# 5_route.odb (the input of ORFS's fill and final steps, which then run
-# again), from the copy 5_route_before_vt.odb that the flow keeps.
+# has the same footprint and pins, so no wire changes. It reads the copy
+# 5_route_before_vt.odb that the flow keeps and writes the swaps to
+# vt_swaps.txt; eco_vt_apply.tcl applies them in a session without
+# parasitics and writes 5_route.odb, the input of ORFS's fill and final
+# steps, which then run again. The database written from this session,
+# after extract_parasitics, streamed to a GDS that lacked 9 of its M2
+# wires and vias (sign-off's gds/wires item, run clean10).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_before_vt.odb 5_route.sdc
@@ -56,6 +60,7 @@ proc slower_master {name} {
 }
 
 set swaps 0
+set swap_list {}
 set stuck {}
 for {set round 0} {$round < $vt_rounds} {incr round} {
   # Paths are read out before any swap, since a swap invalidates them
@@ -91,6 +96,7 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
       if {$setup eq "" || $setup eq "INF" || $setup < $vt_setup_floor} continue
       replace_cell $inst $slower
       lappend touched $inst_name
+      lappend swap_list $inst_name $slower
       puts [format "eco_vt_hold: %-40s %s to %s, hold %.1f ps at %s" $inst_name $master $slower $slack $endpoint]
       incr swaps
       incr changed
@@ -110,5 +116,9 @@ puts "eco_vt_hold: fast corner alone, after"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set out [open $::env(RESULTS_DIR)/vt_swaps.txt w]
+foreach {name master} $swap_list {
+  puts $out "$name $master"
+}
+close $out
 file delete $vt_spef
