@@ -101,29 +101,36 @@ clock-tree-session-%:
 # Own check on bad inputs, each of which must fail
 # -----------------------------------------------------------------------------
 
-# The 850 MHz block judged as if it were the grade, with its known slew on
-# one tree net and at an SRAM clock pin (from its own record); the block with
-# no SPEF; and the block with one tree net cut out of the SS SPEF
+# The 850 MHz block judged as if it were the grade, with the resistance of
+# one tree net and of one SRAM clock pin's net scaled up 50 times in its SS
+# SPEF (degrade_spef.py); the block with no SPEF; and the block with one
+# tree net cut out of the SS SPEF
 CLOCK_TREE_TESTS    := $(CLOCK_TREE_BUILD)/tests
-CLOCK_TREE_TEST_NET  := clknet_2_0_0_u_splitter/capture_clk
-CLOCK_TREE_TEST_NET_SLEW := 246\.7
-CLOCK_TREE_TEST_SRAM_SLEW := 76\.7
+CLOCK_TREE_TEST_NET  := clknet_0_clk_core
+CLOCK_TREE_TEST_SRAM := u_line_store/line_bank0/macro
+CLOCK_TREE_TEST_FACTOR := 50
 RELEASE_SPEF_DIR    := $(CURDIR)/build/signoff/warmouth_mtt_eco2/parasitics
 
 test-clock-tree: clock-tree-liberty
-	rm -rf $(CLOCK_TREE_TESTS) && mkdir -p $(CLOCK_TREE_TESTS)/no_spef $(CLOCK_TREE_TESTS)/cut_spef
+	rm -rf $(CLOCK_TREE_TESTS) && mkdir -p $(CLOCK_TREE_TESTS)/no_spef $(CLOCK_TREE_TESTS)/cut_spef \
+		$(CLOCK_TREE_TESTS)/slow_spef
 
-# judged
+# judged, with two slow nets
+	$(PYTHON_EXE) $(CLOCK_TREE_CHECKS)/degrade_spef.py $(RELEASE_SPEF_DIR)/SS.spef \
+		--out $(CLOCK_TREE_TESTS)/slow_spef/SS.spef --factor $(CLOCK_TREE_TEST_FACTOR) \
+		--net $(CLOCK_TREE_TEST_NET) --pin $(CLOCK_TREE_TEST_SRAM):clk
+	ln -s $(RELEASE_SPEF_DIR)/TT.spef $(RELEASE_SPEF_DIR)/FF.spef $(CLOCK_TREE_TESTS)/slow_spef/
 	@if $(MAKE) --no-print-directory -f $(CLOCK_TREE_CHECKS)/clock_tree.mk clock-tree \
 		CLOCK_TREE_CONFIG=warmouth_mtt_eco2 CLOCK_TREE_JUDGED=warmouth_mtt_eco2 \
+		CLOCK_TREE_SPEF_DIR=$(CLOCK_TREE_TESTS)/slow_spef \
 		CLOCK_TREE_OUT=$(CLOCK_TREE_TESTS)/judged CLOCK_TREE_BUILD=$(CLOCK_TREE_BUILD) \
 		> $(CLOCK_TREE_TESTS)/judged.log 2>&1; then \
-		echo "test-clock-tree: the 850 MHz block judged as the grade passed"; exit 1; \
+		echo "test-clock-tree: the 850 MHz block with two slow clock nets, judged as the grade, passed"; exit 1; \
 	fi
-	@grep '^FAIL warmouth_mtt_eco2 SS tree net slew $(CLOCK_TREE_TEST_NET_SLEW) ps over 100 ps at $(CLOCK_TREE_TEST_NET) ' \
+	@grep -E '^FAIL warmouth_mtt_eco2 SS tree net slew [0-9.]+ ps over 100 ps at $(CLOCK_TREE_TEST_NET) ' \
 		$(CLOCK_TREE_TESTS)/judged.log \
 		|| { echo "test-clock-tree: the 850 MHz block failed without the tree net's FAIL line"; tail -5 $(CLOCK_TREE_TESTS)/judged.log; exit 1; }
-	@grep '^FAIL warmouth_mtt_eco2 SS SRAM clock pin slew $(CLOCK_TREE_TEST_SRAM_SLEW) ps over 60 ps' $(CLOCK_TREE_TESTS)/judged.log \
+	@grep -E '^FAIL warmouth_mtt_eco2 SS SRAM clock pin slew [0-9.]+ ps over 60 ps' $(CLOCK_TREE_TESTS)/judged.log \
 		|| { echo "test-clock-tree: the 850 MHz block failed without the SRAM's FAIL line"; exit 1; }
 
 # no SPEF
@@ -149,4 +156,4 @@ test-clock-tree: clock-tree-liberty
 	fi
 	@grep 'clock_tree: tree net $(CLOCK_TREE_TEST_NET) has no parasitics in ' $(CLOCK_TREE_TESTS)/cut_spef.log \
 		|| { echo "test-clock-tree: the 850 MHz block with a cut SPEF failed for another reason"; tail -5 $(CLOCK_TREE_TESTS)/cut_spef.log; exit 1; }
-	@echo "test-clock-tree: the 850 MHz block judged as the grade, with no SPEF and with a tree net cut out of its SPEF was rejected"
+	@echo "test-clock-tree: the 850 MHz block with two slow clock nets judged as the grade, with no SPEF and with a tree net cut out of its SPEF was rejected"
