@@ -221,3 +221,138 @@ M6 reserve of 3.2 is applied only in the 850 MHz block's global route
 stage, not in the grade's or in either timing ECO, and did not keep the
 splitter's clock short. No sign-off run, own check or view of release 1.4
 was made.
+
+4 Run clean10
+=============
+
+Run clean10 continued in run clean9's checkout, pulled to 89a4371, which
+restarted the 850 MHz block at its tree stage (its placement kept) and the
+grade at its timing ECO (its routed database kept). The two flows ran side
+by side (8 and 6 threads), then ``make signoff`` (7 threads each).
+
+4.1 The cause read in run clean9
+--------------------------------
+
+A global route of run clean9's tree database (0.05 M6 reserve), timed on
+its own estimate before any repair, read -533.6 ps of setup and -167.3 ps
+of hold. The stock tree builder had hung line bank 3, both descriptor SRAMs,
+a splitter delay buffer and the splitter's capture gate on one leaf,
+``clknet_leaf_11_clk_core``, from (96, 1) to (229, 69) um, with about 330
+um of guides. At FF that leaf reached bank 3's clock pin after 74 ps of wire
+with 195 ps of slew (36 ps and 98 ps on placement parasitics), and the
+capture gate's output 117 ps after its input; line bank 2's clock pin came
+363.8 ps after the source. The splitter's hold misses from the line banks
+are this tree's skew on the estimate, not a data path that repair can pad.
+The grade's settings already split such leaves (clock gates clustered
+within 40 um, a buffer beside each SRAM clock pin), and the grade's global
+route of run clean9 read -52.5 ps of setup and -11.3 ps of hold at the
+start of its timing repair. The 850 MHz block now takes the grade's tree settings with its own
+40 ps advance of the return bus (``flow/release/config.mk``).
+
+4.2 The 850 MHz block
+---------------------
+
+- Tree: 7 SRAM clock pins held off the builder and 15 register groups
+  built apart in SRAM channels; after the tree's hook, 13 groups of far
+  loads buffered apart, one leaf buffer moved and four trunk buffers moved
+  and upsized. The stage ended at +23.9 ps of setup and +15.0 ps of hold
+  on placement parasitics, with 3,427 hold buffers.
+- Global route: no overflow (28.6% of resources used). repair_design added
+  461 buffers on 300 nets with slew misses; setup repair took the estimate
+  from -322.5 ps (``u_splitter/held_tail[0]``) to +2.3 ps, and hold repair
+  closed 508 endpoints to +15.0 ps with 627 buffers (17.8 min).
+- Detailed route: 9 iterations, no violation (46.7 min).
+- Timing ECO: on the extraction, with the SRAM reads at 300 ps, -35.9 ps of
+  setup and -9.0 ps of hold before repair. It mended 3 clock nets and
+  changed 953 cells on 1,898 nets; its incremental route ended without
+  overflow. The estimate then read -14.4 ps of setup, on the paths of
+  ``scan_en``'s one-period bound into the slot table's scan muxes, and
+  +4.7 ps of hold. Detailed routing took 13 iterations to no violation
+  (61.6 min).
+- Hold pass on the extraction: +12.7 ps of setup and +6.2 ps of hold
+  before, +11.7 ps of hold after, with 4 nets changed, so every signal was
+  routed once more: 9 iterations, no violation (49.5 min). The final report
+  read +10.35 ps of setup.
+- First sign-off run: 35 of 39 slack items passed. One endpoint missed hold
+  in both modes, ``req_valid`` to ``u_intake/ready_q_reg``: -4.5 ps at FF
+  and -1.6 ps at TT. Sign-off times each corner in a session of its own,
+  where the port budgets count from that corner's mean clock arrival; the
+  hold pass had timed both corners in one session and held that path by
+  more than its 10 ps margin.
+- Threshold swaps (6e36809, 65477b4): with the fast corner loaded alone,
+  on the database's own extraction, the worst hold read -12.3 ps. Eleven
+  data cells were slowed by one flavour at a time (eight instances, on the
+  ``req_valid`` path and on two scan-in paths), which took it to +0.3 ps,
+  with ``ready_q_reg``'s path at RVT throughout. The first version wrote the
+  database from the session that had run ``extract_parasitics``, and its
+  GDS lacked 9 M2 wires and vias that the database held (sign-off's
+  ``gds/wires``), none beside a swapped cell. Applied by ``swapMaster`` in
+  a session of their own, the same swaps streamed to a GDS that passed
+  sign-off's ``lvs``.
+
+4.3 The grade
+-------------
+
+The grade's timing ECO was tried three times on run clean9's routed
+database, with the same repair each time (752 cells changed on 1,490
+nets):
+
+- with the 5% M6 reserve over the line banks in the ECO's session, its
+  incremental route stopped again with GRT-0116;
+- with a full global route in place of the incremental one, the route
+  ended with no overflow, but by detours: the estimate read -406 ps of
+  setup, with 68.8 fF on one read output of line bank 1. That try was
+  stopped before detailed routing;
+- with ``-allow_congestion`` on the incremental route, which ended with
+  congestion (GRT-0115; the incremental route writes no report of its
+  extent), the estimate read -0.7 ps of setup and +10.7 ps of hold.
+  Detailed routing ended with no violation after 9 iterations.
+
+The last is the one committed (89a4371). Its hold pass read +45.5 ps of
+setup and +9.4 ps of hold on the extraction, changed 2 nets, and the
+second detailed route ended with no violation (53.4 min). The final report
+read +41.5 ps of setup.
+
+4.4 Sign-off
+------------
+
+Each configuration was signed off in the clone with ``signoff run ...
+--record``:
+
+- The grade read "SIGNOFF PASS warmouth_mtt_900: 30 passed; not
+  applicable: antenna, levels, faults, record" on the ``make signoff``
+  start, whose ``frozen`` check compared it with the 850 MHz block's
+  database before its threshold swaps, and again in a second run after
+  them, which wrote its rows of ``runs/signoff.csv``: setup SS / TT / FF
+  +41.5 / +163.7 / +227.8 ps, hold +27.8 / +20.2 / +9.2 ps, 35.22 mW on
+  the workload, 2.70% static drop, 45,893 placed cells. Its views and view
+  checks passed (``make g900-views``), whose last recipe then stopped on
+  copying the IR map that ``make g900-checks`` draws, since it was started
+  before those checks.
+- The 850 MHz block, after its swaps, read "SIGNOFF FAIL warmouth_mtt_eco2
+  (not signed off): 28 passed; failed: clocks". ``crossings`` passed 6 of
+  6, the reset stages of case 3 included. The clocks check failed two
+  items, the register clock pin slew at TT in both modes: 66.0 ps at
+  ``u_line_store/ls_seg[43]_reg/CLK`` against 60 ps, 1 of 8,096 pins. The
+  pin's leaf, ``clknet_3_0__leaf_u_line_store/record_clk``, is driven by a
+  BUFx24 at (102.1, 87.5) um over line bank 3's top edge; ten of its
+  registers lie within 10 um of it (Manhattan distance of the cells'
+  origins), one 19 um away, and this one 22 um away at (119.8, 83.4) um,
+  right of the bank. The timing ECO gives a buffer of its own only to loads more
+  than 25 um from their driver, and its log counted this pin at 68.6 ps at
+  SS without a mend. An SLVT driver in its place took the pin from 68.8 to
+  67.6 ps at SS on the flow's extraction, since the wire sets the slew.
+  Setup SS / TT / FF read +26.3 / +203.3 / +269.7 ps, hold +29.2 / +19.6 /
+  +8.1 ps, 33.76 mW, 2.59% static drop, 46,328 placed cells. The run wrote
+  its rows of ``runs/signoff.csv``, which were not committed, since the
+  block is not signed off.
+
+The 850 MHz block's own checks (``make final-checks``), views and
+clock-tree record were not run on its final database. The clock-tree test
+passed with its new judged input (329bcd2).
+
+.. image:: release_1_4_layout.png
+
+The picture (``flow/scripts/layout_image.py`` on both final DEFs, run by
+hand with ``--beside`` and these labels) shows the same placement classes
+as section 3.4.

@@ -17,24 +17,24 @@ warmouth_mtt,setup_slack_ns,0.038926
 warmouth_mtt,synth_cells,39895
 warmouth_mtt,timed_endpoints,42647
 warmouth_mtt,wire_length_um,491229
-warmouth_mtt_900,bench_cycles,46283
+warmouth_mtt_900,bench_cycles,47142
 warmouth_mtt_900,bench_hit_latency_cycles,10
 warmouth_mtt_900,bench_hit_request_rate,1
 warmouth_mtt_900,bench_hit_run_rate,1
 warmouth_mtt_900,bench_line_cross_request_rate,0.3377
-warmouth_mtt_900,cell_area_um2,6897.14
+warmouth_mtt_900,cell_area_um2,6939.74
 warmouth_mtt_900,core_area_um2,37053.1
 warmouth_mtt_900,die_area_um2,37945.6
-warmouth_mtt_900,excepted_endpoints,17512
+warmouth_mtt_900,excepted_endpoints,17526
 warmouth_mtt_900,exceptions,16
-warmouth_mtt_900,hold_slack_ns,0.009485
+warmouth_mtt_900,hold_slack_ns,0.009227
 warmouth_mtt_900,max_delays_ns,1.111
 warmouth_mtt_900,period_ns,1.111
-warmouth_mtt_900,power_mw,35.1483
-warmouth_mtt_900,setup_slack_ns,0.018578
-warmouth_mtt_900,synth_cells,40471
-warmouth_mtt_900,timed_endpoints,43042
-warmouth_mtt_900,wire_length_um,499360
+warmouth_mtt_900,power_mw,35.2228
+warmouth_mtt_900,setup_slack_ns,0.041535
+warmouth_mtt_900,synth_cells,40946
+warmouth_mtt_900,timed_endpoints,43057
+warmouth_mtt_900,wire_length_um,515507
 warmouth_mtt_eco1,bench_cycles,46275
 warmouth_mtt_eco1,bench_hit_latency_cycles,10
 warmouth_mtt_eco1,bench_hit_request_rate,1

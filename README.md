@@ -31,17 +31,41 @@ Both configurations are placed, clocked and routed anew from synthesis:
 the 850 MHz block as `signoff/warmouth_mtt_eco2.toml` (limits
 `warmouth_mtt_eco2.limits.toml`, the block's) in `build/flow`, and the grade
 as `signoff/warmouth_mtt_900.toml` in `build/g900`, in the 850 MHz block's
-slot. Neither is signed off yet. In run clean9 (a clean
-clone at 9bad7f3 and 6725edd, `runs/release_1_4.rst`, section 3) the
-850 MHz flow first stopped in global route on congestion over the line
-banks (GRT-0116), and with 5% of M6 kept in reserve there in place of 25%
-it routed globally with setup met on the estimate after repair (+0.16 ps) but with about
-1,000 hold misses, the worst 145 ps on the line banks' reads into the
-splitter. The grade's flow routed clean (setup +7.4 ps, hold -6.3 ps before
-its timing ECO), and its timing ECO then stopped on the same kind of
-congestion in its incremental global route. Release 1.3 (commit dc8b1eb)
-stays the signed-off state of both configurations until release 1.4 is laid
-out and signed off.
+slot. Run clean10 (`runs/release_1_4.rst`, section 4) continued run clean9's
+clean clone: the 850 MHz block from its tree stage on, with the grade's
+tree settings (89a4371), and the grade from its timing ECO on, whose
+incremental route now allows one track of overflow that detailed routing
+then resolves. The 850 MHz block's flow ends with a hold step at the fast
+corner alone, mended by threshold swaps that change no wire
+(`flow/scripts/eco_vt_hold.tcl` and `eco_vt_apply.tcl`, 6e36809 and
+65477b4).
+
+Sign-off of run clean10 (clone at 89a4371 with 6e36809 and 65477b4 for
+the 850 MHz block's last step, `runs/release_1_4.rst`, section 4):
+
+- The grade: "SIGNOFF PASS warmouth_mtt_900: 30 passed; not applicable:
+  antenna, levels, faults, record", once against the 850 MHz block's
+  database before its threshold swaps and once after (the second run wrote
+  the grade's rows of `runs/signoff.csv`). Setup SS / TT / FF +41.5 /
+  +163.7 / +227.8 ps, hold +27.8 / +20.2 / +9.2 ps, 35.22 mW on the
+  workload (goal 36.0 mW), static drop 2.70%, 45,893 placed cells.
+- The 850 MHz block: "SIGNOFF FAIL warmouth_mtt_eco2 (not signed off): 28
+  passed; failed: clocks". One register clock pin, `u_line_store/ls_seg[43]_reg/CLK`,
+  reads 66.0 ps of slew at TT in both modes, against the specification's
+  60 ps. Its leaf buffer drives ten registers within 10 um, one 19 um away
+  and this one 22 um away across the corner of line bank 3, and the timing ECO,
+  which buffers loads only beyond 25 um, counted it (68.6 ps at SS on its
+  estimate) without mending it. The other 28 checks passed: setup SS / TT /
+  FF +26.3 / +203.3 / +269.7 ps, hold +29.2 / +19.6 / +8.1 ps, 33.76 mW,
+  static drop 2.59%, 46,328 placed cells. Its rows are not in
+  `runs/signoff.csv`.
+
+Release 1.4 is therefore not signed off, and release 1.3 (commit dc8b1eb)
+stays the signed-off state of both configurations. The grade's hand-off
+views of release 1.4 were written (`make g900-views`); the 850 MHz block's
+own checks and views were not run on its final database.
+
+![Release 1.4 in run clean10: the 850 MHz block and the grade](runs/release_1_4_layout.png)
 
 ![Release 1.4 placed in run clean9: the 850 MHz block and the grade](runs/release_1_4_placement.png)
 
@@ -219,24 +243,28 @@ Closed:
   sections 3.1, 5.2 and 6.2 (with the rule at the pins for two resets), the
   Specification, sections 2, 3.1, 5.6, 6.2 to 6.5 and 8, the integration
   notes, section 3, and the testbench's runs in `doc/verification.rst`.
+- Layout of both configurations (run clean10): both route with no
+  violation, and the grade reads SIGNOFF PASS (`runs/release_1_4.rst`,
+  section 4).
 - CI: `.ci/run` on a clean clone of 43ecec9, with an empty HOME, passed in
   24 min 30 s: the model tests, the counter-wrap proof, lock, design,
   bench, coverage and mutants of release 1.4, the own checks on bad inputs,
   both placements side by side with their early sign-off runs, the grade's
-  bench at 1.111 ns, and the checks of the repair and grade patches.
+  bench at 1.111 ns, and the checks of the repair and grade patches. The
+  commits of run clean10 (89a4371 on) were not put through `.ci/run` by
+  hand; they change the flow's late stages, one own check and documents.
 - Release 1.3 (dc8b1eb): release 1.2 and the 900 MHz grade, each with
   SIGNOFF PASS in run clean8 and its hand-off views (sections below).
 
 Open for release 1.4:
-- Layout and sign-off of both configurations. Routing demand over and
-  between the line banks rose with the new splitter select, so that the
-  850 MHz block's global route and the grade's timing ECO stopped on
-  congestion there, and the 850 MHz block's clock to the splitter came out
-  late on the global-route estimate (section 3 of the run record). No
-  sign-off run, own check or hand-off view of release 1.4 exists.
-- The clock-tree test (`make test-clock-tree`) still expects release 1.2's
-  figures for the 850 MHz block, which its first run of release 1.4 will
-  change.
+- Sign-off of the 850 MHz block: run clean10 read SIGNOFF FAIL on one
+  register clock pin's slew at TT (66.0 ps against 60 ps,
+  `u_line_store/ls_seg[43]_reg/CLK`), every other check passing
+  (`runs/release_1_4.rst`, section 4.4). The pin needs a clock buffer of
+  its own, which the timing ECO gives only beyond 25 um; its own checks,
+  views and clock-tree record wait for that. The grade passed sign-off in
+  the same run, but release 1.4 is one release, so neither is signed off
+  as release 1.4 yet.
 - The bench's reset_fabric run fails at seeds 4, 9 and 18 of 1 to 25 on
   release 1.4's RTL (and on release 1.2's): a request accepted before a
   fabric reset is still open 400 cycles after it. The registers run fails
