@@ -347,9 +347,15 @@ Each configuration was signed off in the clone with ``signoff run ...
   its rows of ``runs/signoff.csv``, which were not committed, since the
   block is not signed off.
 
-The 850 MHz block's own checks (``make final-checks``), views and
-clock-tree record were not run on its final database. The clock-tree test
-passed with its new judged input (329bcd2).
+``make g900-checks`` then passed: the grade's own checks on its final
+database, the clock-tree record of both configurations and the clock-tree
+test with its new judged input (329bcd2). The grade meets all four tree
+targets at SS (tree nets 99.0 ps, register clock pins 40.6 ps, clock gates
+42.3 ps, SRAM clock pins 28.1 ps). The 850 MHz block, recorded and not
+judged, reads 120.1 ps on a tree net and 68.8 ps at a register clock pin at
+SS (66.0 ps at TT, the pin that sign-off failed), with 81.4 ps of skew over
+its core registers at SS. Its own checks (``make final-checks``) and views
+were not run on its final database.
 
 .. image:: release_1_4_layout.png
 

@@ -61,9 +61,12 @@ the 850 MHz block's last step, `runs/release_1_4.rst`, section 4):
   `runs/signoff.csv`.
 
 Release 1.4 is therefore not signed off, and release 1.3 (commit dc8b1eb)
-stays the signed-off state of both configurations. The grade's hand-off
-views of release 1.4 were written (`make g900-views`); the 850 MHz block's
-own checks and views were not run on its final database.
+stays the signed-off state of both configurations. The grade's own
+checks and clock-tree record passed (`make g900-checks`), and its hand-off
+views of release 1.4 were written and passed their checks (`make
+g900-views`, whose last step, copying the IR map, failed since it ran
+before `make g900-checks`, which draws the map). The 850 MHz block's own
+checks and views were not run on its final database.
 
 ![Release 1.4 in run clean10: the 850 MHz block and the grade](runs/release_1_4_layout.png)
 
