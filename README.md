@@ -249,13 +249,11 @@ Closed:
 - Layout of both configurations (run clean10): both route with no
   violation, and the grade reads SIGNOFF PASS (`runs/release_1_4.rst`,
   section 4).
-- CI: `.ci/run` on a clean clone of 43ecec9, with an empty HOME, passed in
-  24 min 30 s: the model tests, the counter-wrap proof, lock, design,
+- CI: `.ci/run` on a clean clone of cf3cc87, with an empty HOME, passed in
+  21 min 24 s (the commits after it change documents only): the model tests, the counter-wrap proof, lock, design,
   bench, coverage and mutants of release 1.4, the own checks on bad inputs,
   both placements side by side with their early sign-off runs, the grade's
-  bench at 1.111 ns, and the checks of the repair and grade patches. The
-  commits of run clean10 (89a4371 on) were not put through `.ci/run` by
-  hand; they change the flow's late stages, one own check and documents.
+  bench at 1.111 ns, and the checks of the repair and grade patches.
 - Release 1.3 (dc8b1eb): release 1.2 and the 900 MHz grade, each with
   SIGNOFF PASS in run clean8 and its hand-off views (sections below).
 
