@@ -184,8 +184,8 @@ Bits     Field            Contents
 107:96   ``pd``           Protection domain
 111:108  ``rights``       Rights granted
 116:112  ``page_shift``   Page shift *s*, bits 4:0
-117      ``valid``        Descriptor valid, *s* in 12 to 30 and ``key`` in the
-                          block read
+117      ``valid``        Descriptor valid, *s* in 12 to 30, and ``key`` bits
+                          31:16 those of the key that missed
 127:118  ``pad``          Written as 0
 =======  ===============  =====================================================
 
@@ -201,10 +201,10 @@ Bits     Field            Contents
 
 A fill writes ``valid`` as the descriptor's valid bit with its shift in 12 to
 30, because five bits cannot hold an out-of-range shift, and with bits 31:16
-of its ``key`` field equal to those of the key that missed. A block read for
-key K can hold only a key with K's bits 31:8, and bits 15:8 are the entry's
-index, so a key field of another block is never cached as valid. A read is then a hit
-when ``valid`` is set and ``key`` equals ``req_key``. Keys that share bits
+of its ``key`` field equal to those of the key that missed. An entry whose
+``key`` field differs from the missed key in bits 15:8 never hits, because
+every key that reads the entry carries its index there, so a key field of
+another block is never used. A read is then a hit when ``valid`` is set and ``key`` equals ``req_key``. Keys that share bits
 15:8 share one entry, and keys that differ only in bits 7:0 also share one
 descriptor block in host memory, of which only the key in its ``key`` field is
 usable. An invalidation writes 0 to ``desc_lo``. Command 1 first reads the

@@ -271,8 +271,8 @@ Open for release 1.4:
   fabric reset is still open 400 cycles after it. The registers run fails
   at seeds 3 and 4 on both. The sign-off runs use seeds 7 and 5
   (`doc/verification.rst`, section 7).
-- The miss rate of the Specification, section 10.4 (t = L + 27 cycles of
-  slot holding), is the rate measured for issue 27, not measured again here.
+- The miss rate of the Specification, section 10.4, is not measured by the
+  project's own testbench.
 
 Open from release 1.3, and not judged by `signoff`:
 - Hold buffers of the grade grow in every class (4,711 against 3,120 in
