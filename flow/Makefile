@@ -109,28 +109,53 @@ define timing_eco
 	echo "$(call ECO_STAMP,$(1),$(5))" > $(2)/stamp
 endef
 
+# scripts/eco_clock_pins.tcl then finds the register clock pins that the
+# ECO leaves over the slew limit, at the slow corner alone, and moves each
+# to the nearest leaf of its own tree; eco_clock_apply.tcl removes the wires
+# of every signal net, and ORFS's detailed routing and fill steps run once
+# more. The step keeps the ECO's routed database as
+# 5_route_before_clock.odb and always starts there. With no pin over the
+# limit, that database stands.
+CLOCK_STAMP = $$(cat $(1)/stamp scripts/eco_clock_pins.tcl scripts/eco_clock_apply.tcl | sha256sum | cut -c1-20)
+
+# $(1) the ECO's results, $(2) ORFS for the ECO's variant
+define clock_pins
+	@if [ "$$(cat $(1)/clock_stamp 2>/dev/null)" = "$(call CLOCK_STAMP,$(1))" ]; then \
+		echo "eco_clock_pins: the ECO and the clock pin scripts are unchanged, so the moves stand"; exit 0; \
+	fi; \
+	[ -e $(1)/5_route_before_clock.odb ] || cp $(1)/5_route.odb $(1)/5_route_before_clock.odb; \
+	rm -f $(1)/5_route_before_vt.odb $(1)/clock_moves.txt && \
+	$(2) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/eco_clock_pins.tcl RUN_LOG_NAME_STEM=5_6_eco_clock_pins && \
+	if [ -s $(1)/clock_moves.txt ]; then \
+		$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_clock_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_clock_apply && \
+		$(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	else cp $(1)/5_route_before_clock.odb $(1)/5_route.odb; fi && \
+	echo "$(call CLOCK_STAMP,$(1))" > $(1)/clock_stamp
+endef
+
 # scripts/eco_vt_hold.tcl then times hold at the fast corner alone, as
 # sign-off does, and mends what it finds by threshold swaps, which change no
 # wire; ORFS's fill, final report and GDS steps run once more. It keeps the
-# ECO's routed database as 5_route_before_vt.odb and always starts there.
-# The grade's sign-off read no hold miss after its ECO, so its flow has no
-# such step.
-VT_STAMP = $$(cat $(1)/stamp scripts/eco_vt_hold.tcl scripts/eco_vt_apply.tcl | sha256sum | cut -c1-20)
+# routed database of the step before as 5_route_before_vt.odb and always
+# starts there. The grade's sign-off read no hold miss and no clock pin over
+# its limit after its ECO, so its flow has neither step.
+VT_STAMP = $$(cat $(1)/clock_stamp scripts/eco_vt_hold.tcl scripts/eco_vt_apply.tcl | sha256sum | cut -c1-20)
 
 # $(1) the ECO's results, $(2) ORFS for the ECO's variant
 define vt_hold
 	@if [ "$$(cat $(1)/vt_stamp 2>/dev/null)" = "$(call VT_STAMP,$(1))" ]; then \
-		echo "eco_vt_hold: the ECO and eco_vt_hold.tcl are unchanged, so the swaps stand"; exit 0; \
+		echo "eco_vt_hold: the steps before and eco_vt_hold.tcl are unchanged, so the swaps stand"; exit 0; \
 	fi; \
 	[ -e $(1)/5_route_before_vt.odb ] || cp $(1)/5_route.odb $(1)/5_route_before_vt.odb; \
-	$(2) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_hold && \
-	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply && \
+	$(2) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt_hold.tcl RUN_LOG_NAME_STEM=5_8_eco_vt_hold && \
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply && \
 	$(2) do-finish do-gds && \
 	echo "$(call VT_STAMP,$(1))" > $(1)/vt_stamp
 endef
 
 eco: finish
 	$(call timing_eco,$(RESULTS),$(ECO_RESULTS),$(ECO_LOGS),$(ECO_ORFS),config.mk release/config.mk)
+	$(call clock_pins,$(ECO_RESULTS),$(ECO_ORFS))
 	$(call vt_hold,$(ECO_RESULTS),$(ECO_ORFS))
 
 # -----------------------------------------------------------------------------
