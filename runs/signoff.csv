@@ -53,3 +53,21 @@ warmouth_mtt_eco1,setup_slack_ns,0.038934
 warmouth_mtt_eco1,synth_cells,39986
 warmouth_mtt_eco1,timed_endpoints,42857
 warmouth_mtt_eco1,wire_length_um,495940
+warmouth_mtt_eco2,bench_cycles,47134
+warmouth_mtt_eco2,bench_hit_latency_cycles,10
+warmouth_mtt_eco2,bench_hit_request_rate,1
+warmouth_mtt_eco2,bench_hit_run_rate,1
+warmouth_mtt_eco2,bench_line_cross_request_rate,0.3377
+warmouth_mtt_eco2,cell_area_um2,6995.21
+warmouth_mtt_eco2,core_area_um2,37053.1
+warmouth_mtt_eco2,die_area_um2,37945.6
+warmouth_mtt_eco2,excepted_endpoints,17452
+warmouth_mtt_eco2,exceptions,16
+warmouth_mtt_eco2,hold_slack_ns,0.008578
+warmouth_mtt_eco2,max_delays_ns,1.176
+warmouth_mtt_eco2,period_ns,1.176
+warmouth_mtt_eco2,power_mw,33.7617
+warmouth_mtt_eco2,setup_slack_ns,0.02421
+warmouth_mtt_eco2,synth_cells,40676
+warmouth_mtt_eco2,timed_endpoints,42872
+warmouth_mtt_eco2,wire_length_um,587253
