@@ -16,8 +16,9 @@ ECO moved no pin and added no cell outside the L.
 Release 1.4 repairs the function of both configurations (the README and
 the Specification) and is laid out anew in the same slot, with the same
 ports, pin order and outline. ``make views`` and ``make g900-views`` write
-its views from the timing ECO's database of each configuration (run
-clean10, ``runs/release_1_4.rst``, section 4). The figures in the tables
+its views from the final database of each configuration, the 850 MHz
+block's after its clock pin and threshold-swap steps (run clean11,
+``runs/release_1_4.rst``, section 5). The figures in the tables
 below are release 1.2's and the grade's of release 1.3 where they name no
 release; release 1.4's own figures are in the README and the run record.
 The rule for two resets in section 3 is release 1.4's. Release 1.2's block

@@ -362,3 +362,89 @@ were not run on its final database.
 The picture (``flow/scripts/layout_image.py`` on both final DEFs, run by
 hand with ``--beside`` and these labels) shows the same placement classes
 as section 3.4.
+
+5 Run clean11
+=============
+
+Run clean11 continued in the same checkout, pulled to 8daffb3, which adds
+a clock pin step between the 850 MHz block's timing ECO and its threshold
+swaps (``flow/scripts/eco_clock_pins.tcl`` and ``eco_clock_apply.tcl``).
+The ECO's routed database stood, kept as ``5_route_before_clock.odb``; the
+grade's whole flow stood. Then ``make signoff THREADS=7 G900_THREADS=7
+ECO2_RECORD=--record G900_RECORD=--record`` ran end to end.
+
+5.1 The clock pin step
+----------------------
+
+- On the ECO's routed database, with the slow corner loaded alone and its
+  own extraction, one register clock pin read over 50 ps:
+  ``u_line_store/ls_seg[43]_reg/CLK``, 68.8 ps, the pin that run clean10's
+  sign-off failed. Its leaf driver sat 20.8 um away (Manhattan distance of
+  the pins); ``clknet_3_4__leaf_u_line_store/record_clk``, a leaf of the
+  same gated clock, had its driver 7.3 um away, with 11 registers and
+  21.7 ps at its slowest pin. The step moved the pin to that leaf: 18.5 ps
+  on the extraction with the two changed nets estimated from placement,
+  worst setup through the register +312.6 ps, worst setup +26.3 ps before
+  and after. In a probe of run clean10's final database, the pin's clock
+  came at 438.0 ps at SS, and that of one register of each leaf at 416.8
+  ps (its own) and 417.2 ps (the new one).
+- First try, with only the two changed nets' wires removed: detailed
+  routing read 468 violations after its first pass and 448 after its
+  second, and stopped in its third with DRT-1231 on a pin of an untouched
+  net (``u_splitter/skid_run[7]_reg/SI``).
+- Second try, with every signal wire removed and the global routes kept
+  (as in ``eco_hold.tcl``): 9 passes, no violation, 30.9 min at 8 threads.
+- Threshold swaps on that database, at the fast corner alone: worst hold
+  -12.3 ps before, +0.4 ps after, 12 swaps on 9 instances (run clean10: 11
+  on 8), ``u_intake/ready_q_reg/D`` at RVT throughout. That session's
+  setup again read -999.7 ps after the swaps; a session that loaded the
+  same database and extraction with no swap read +271.4 ps at FF, the
+  figure that sign-off read. The artifact follows ``replace_cell`` in the
+  session and was not traced further.
+- The final report read +5.67 ps of setup (run clean10: +10.35 ps).
+
+5.2 Sign-off
+------------
+
+``make signoff THREADS=7 G900_THREADS=7 ECO2_RECORD=--record
+G900_RECORD=--record`` returned 0 after 62 min, with every flow stage
+standing:
+
+- The 850 MHz block read "SIGNOFF PASS warmouth_mtt_eco2: 29 passed; not
+  applicable: frozen, antenna, levels, faults, record" and wrote its rows
+  of ``runs/signoff.csv`` (51564db). Setup SS / TT / FF +24.2 / +204.5 /
+  +271.4 ps, hold +29.2 / +20.0 / +8.6 ps (FF: ``req_valid`` to
+  ``u_intake/ready_q_reg/D``), register clock pin slew 43.6 ps at TT
+  (``u_slot_table/slot_seg[2011]_reg/CLK``, 0 of 8,096 pins over 60 ps),
+  33.76 mW on the workload, static drop 2.59% (VSS) and 2.47% (VDD),
+  46,328 placed cells.
+- The grade read "SIGNOFF PASS warmouth_mtt_900: 30 passed; not
+  applicable: antenna, levels, faults, record", its ``frozen`` check now
+  against the 850 MHz block's final database; its figures and rows were
+  those of run clean10 (section 4.4).
+- ``make final-checks`` of the 850 MHz block passed: floorplan and
+  utilization (48.3% over the L at the floorplan, 51.8% final), 16 scan
+  chains traced and shifted, SLVT 13.6% of 46,328 cells, no shape on M8,
+  M9, V7 or V8, reset outputs known. Hold buffers: 4,636 (72 on SRAM
+  inputs, 1,916 scan links, 1,304 input ports, 1,344 flop to flop).
+- ``make views`` of the 850 MHz block wrote its views and passed their
+  checks: the hand-off SDC gave sign-off's 12 slacks within 1.0 ps, and
+  the model check found every mode and corner within its bounds at the
+  hand-off conditions and both off-points (worst optimism 0.2 ps, early
+  clock-to-output of ``scan_out[12]``; worst pessimism 5.5 ps, input hold
+  of ``scan_in[12]``).
+- ``make g900-checks`` and ``make g900-views`` passed, the grade's model
+  check within its bounds at the hand-off conditions and both off-points.
+- Clock-tree record (``make clock-tree``), worst slew at SS: the grade
+  99.0 ps on a tree net, 40.6 ps at register clock pins, 42.3 ps at clock
+  gates, 28.1 ps at SRAM clock pins, meeting its four targets; the 850 MHz
+  block, recorded and not judged, 120.1, 47.1, 39.1 and 28.7 ps, with
+  82.7 ps of skew over its core registers at SS. ``make test-clock-tree``
+  passed: its judged input with two nets made slow was rejected.
+
+At 51564db, in the same clone, ``signoff run --release`` of each
+configuration (7 cores each, side by side, 15 min) read "SIGNOFF PASS
+warmouth_mtt_eco2: 30 passed; not applicable: frozen, antenna, levels,
+faults" and "SIGNOFF PASS warmouth_mtt_900: 31 passed; not applicable:
+antenna, levels, faults"; each ``record`` check passed 20 of 20 items
+against ``runs/signoff.csv``.

@@ -35,3 +35,7 @@ clean8_g900,2f3d524 with eco/rtl.patch and g900/rtl.patch,eco 6_final of the gra
 clean8_release,2f3d524 with eco/rtl.patch and g900/rtl.patch,signoff run --release of warmouth_mtt; warmouth_mtt_eco1 and warmouth_mtt_900 at dc8b1eb on run clean8's databases: SIGNOFF PASS (30; 31; 31 checks),18.6,0.0,,9.5,0,0,6897,g900.rst
 clean9,2f3d524 with eco/rtl.patch and eco2/rtl.patch,5_1_grt of the 850 MHz block (second start at 6725edd with the M6 reserve over the banks; first start at 9bad7f3 stopped in global route with GRT-0116; setup after repair +0.16 ps on the estimate; hold repair stuck at -144.9 ps on the splitter's held_page from line bank 3; 1014 hold endpoints),0.16,,,-144.9,0 after 13 extra iterations,,,runs/release_1_4.rst
 clean9_g900,2f3d524 with eco/rtl.patch eco2/rtl.patch and g900/rtl.patch,6_report of the grade's base flow (9bad7f3; route clean after 9 iterations); its timing ECO stopped in the incremental global route with GRT-0116,7.4,0,,-6.3,0,0,,runs/release_1_4.rst
+clean10,2f3d524 with eco/rtl.patch and eco2/rtl.patch,eco 6_final of the 850 MHz block after its threshold swaps (89a4371 with 6e36809 and 65477b4; grade tree settings; ECO 953 cells; 11 swaps); SIGNOFF FAIL warmouth_mtt_eco2 on clocks alone: u_line_store/ls_seg[43]_reg/CLK 66.0 ps at TT,26.3,0.0,,8.1,0,0,,runs/release_1_4.rst
+clean10_g900,2f3d524 with eco/rtl.patch eco2/rtl.patch and g900/rtl.patch,eco 6_final of the grade (ECO's incremental route with -allow_congestion; 752 cells changed); SIGNOFF PASS warmouth_mtt_900 with 30 checks and its record rows written,41.5,0.0,,9.2,0,0,6939.7,runs/release_1_4.rst
+clean11,2f3d524 with eco/rtl.patch and eco2/rtl.patch,eco 6_final of the 850 MHz block after the clock pin step (one pin moved; every signal routed again) and 12 threshold swaps (8daffb3); make signoff returned 0: SIGNOFF PASS warmouth_mtt_eco2 with 29 checks and its record rows written,24.2,0.0,,8.6,0,0,6995.2,runs/release_1_4.rst
+clean11_g900,2f3d524 with eco/rtl.patch eco2/rtl.patch and g900/rtl.patch,run clean10's eco 6_final of the grade in the same make signoff: SIGNOFF PASS warmouth_mtt_900 with 30 checks against the 850 MHz block's new database,41.5,0.0,,9.2,0,0,6939.7,runs/release_1_4.rst

@@ -31,44 +31,50 @@ Both configurations are placed, clocked and routed anew from synthesis:
 the 850 MHz block as `signoff/warmouth_mtt_eco2.toml` (limits
 `warmouth_mtt_eco2.limits.toml`, the block's) in `build/flow`, and the grade
 as `signoff/warmouth_mtt_900.toml` in `build/g900`, in the 850 MHz block's
-slot. Run clean10 (`runs/release_1_4.rst`, section 4) continued run clean9's
-clean clone: the 850 MHz block from its tree stage on, with the grade's
-tree settings (89a4371), and the grade from its timing ECO on, whose
-incremental route now allows one track of overflow that detailed routing
-then resolves. The 850 MHz block's flow ends with a hold step at the fast
-corner alone, mended by threshold swaps that change no wire
-(`flow/scripts/eco_vt_hold.tcl` and `eco_vt_apply.tcl`, 6e36809 and
+slot. Runs clean9, clean10 and clean11 ran in one clean clone
+(`runs/release_1_4.rst`, sections 3 to 5). The 850 MHz block builds its
+tree with the grade's settings (89a4371), and its flow ends with two steps
+after its timing ECO: register clock pins over 50 ps at SS move to the
+nearest leaf of their own tree, after which every signal is routed again
+(`flow/scripts/eco_clock_pins.tcl` and `eco_clock_apply.tcl`, 8daffb3), and
+hold at the fast corner alone is mended by threshold swaps that change no
+wire (`flow/scripts/eco_vt_hold.tcl` and `eco_vt_apply.tcl`, 6e36809 and
 65477b4).
 
-Sign-off of run clean10 (clone at 89a4371 with 6e36809 and 65477b4 for
-the 850 MHz block's last step, `runs/release_1_4.rst`, section 4):
+In run clean11 (the clone at 8daffb3), `make signoff THREADS=7
+G900_THREADS=7 ECO2_RECORD=--record G900_RECORD=--record` returned 0, with
+every own check, view check and model check of both configurations
+passing:
 
-- The grade: "SIGNOFF PASS warmouth_mtt_900: 30 passed; not applicable:
-  antenna, levels, faults, record", once against the 850 MHz block's
-  database before its threshold swaps and once after (the second run wrote
-  the grade's rows of `runs/signoff.csv`). Setup SS / TT / FF +41.5 /
-  +163.7 / +227.8 ps, hold +27.8 / +20.2 / +9.2 ps, 35.22 mW on the
-  workload (goal 36.0 mW), static drop 2.70%, 45,893 placed cells.
-- The 850 MHz block: "SIGNOFF FAIL warmouth_mtt_eco2 (not signed off): 28
-  passed; failed: clocks". One register clock pin, `u_line_store/ls_seg[43]_reg/CLK`,
-  reads 66.0 ps of slew at TT in both modes, against the specification's
-  60 ps. Its leaf buffer drives ten registers within 10 um, one 19 um away
-  and this one 22 um away across the corner of line bank 3, and the timing ECO,
-  which buffers loads only beyond 25 um, counted it (68.6 ps at SS on its
-  estimate) without mending it. The other 28 checks passed: setup SS / TT /
-  FF +26.3 / +203.3 / +269.7 ps, hold +29.2 / +19.6 / +8.1 ps, 33.76 mW,
-  static drop 2.59%, 46,328 placed cells. Its rows are not in
-  `runs/signoff.csv`.
+- "SIGNOFF PASS warmouth_mtt_eco2: 29 passed; not applicable: frozen,
+  antenna, levels, faults, record" (its rows of `runs/signoff.csv`,
+  51564db).
+- "SIGNOFF PASS warmouth_mtt_900: 30 passed; not applicable: antenna,
+  levels, faults, record" (its rows as written in run clean10, equal in
+  run clean11).
 
-Release 1.4 is therefore not signed off, and release 1.3 (commit dc8b1eb)
-stays the signed-off state of both configurations. The grade's own
-checks and clock-tree record passed (`make g900-checks`), and its hand-off
-views of release 1.4 were written and passed their checks (`make
-g900-views`, whose last step, copying the IR map, failed since it ran
-before `make g900-checks`, which draws the map). The 850 MHz block's own
-checks and views were not run on its final database.
+At 51564db, which adds the 850 MHz block's rows, `signoff run --release`
+of each configuration on those databases read "SIGNOFF PASS
+warmouth_mtt_eco2: 30 passed; not applicable: frozen, antenna, levels,
+faults" and "SIGNOFF PASS warmouth_mtt_900: 31 passed; not applicable:
+antenna, levels, faults", each `record` check comparing its 20 rows.
+Release 1.4 is therefore signed off in both configurations.
 
-![Release 1.4 in run clean10: the 850 MHz block and the grade](runs/release_1_4_layout.png)
+| | 850 MHz block (release 1.4) | 900 MHz grade (release 1.4) |
+|---|---|---|
+| Configuration | `signoff/warmouth_mtt_eco2.toml` | `signoff/warmouth_mtt_900.toml` |
+| `clk_core` | 1176 ps | 1111 ps |
+| Setup SS / TT / FF | +24.2 / +204.5 / +271.4 ps | +41.5 / +163.7 / +227.8 ps |
+| Hold SS / TT / FF | +29.2 / +20.0 / +8.6 ps | +27.8 / +20.2 / +9.2 ps |
+| Register clock pin slew at TT (60 ps) | 43.6 ps | 36.5 ps |
+| Power on the workload | 33.76 mW | 35.22 mW (goal 36.0 mW) |
+| Static drop at SS (3% a rail) | 2.59% (VSS), 2.47% (VDD) | 2.70% (VSS), 2.60% (VDD) |
+| SLVT share (35% for the grade) | 13.6% | 12.5% |
+| Hold buffers | 4,636 | 4,279 |
+| Placed cells | 46,328 | 45,893 |
+| Hand-off | `make views`, `build/views` | `make g900-views`, `build/g900/views` |
+
+![Release 1.4, final layouts of run clean11: the 850 MHz block and the grade (drawn from run clean10's databases; run clean11's give the same picture byte for byte, since the clock pin step moved no cell)](runs/release_1_4_layout.png)
 
 ![Release 1.4 placed in run clean9: the 850 MHz block and the grade](runs/release_1_4_placement.png)
 
@@ -246,9 +252,9 @@ Closed:
   sections 3.1, 5.2 and 6.2 (with the rule at the pins for two resets), the
   Specification, sections 2, 3.1, 5.6, 6.2 to 6.5 and 8, the integration
   notes, section 3, and the testbench's runs in `doc/verification.rst`.
-- Layout of both configurations (run clean10): both route with no
-  violation, and the grade reads SIGNOFF PASS (`runs/release_1_4.rst`,
-  section 4).
+- Layout and sign-off of both configurations (run clean11, 8daffb3): SIGNOFF
+  PASS for each, with their own checks, clock-tree records and hand-off
+  views (`runs/release_1_4.rst`, section 5).
 - CI: `.ci/run` on a clean clone of cf3cc87, with an empty HOME, passed in
   21 min 24 s (the commits after it change documents only): the model tests, the counter-wrap proof, lock, design,
   bench, coverage and mutants of release 1.4, the own checks on bad inputs,
@@ -258,14 +264,16 @@ Closed:
   SIGNOFF PASS in run clean8 and its hand-off views (sections below).
 
 Open for release 1.4:
-- Sign-off of the 850 MHz block: run clean10 read SIGNOFF FAIL on one
-  register clock pin's slew at TT (66.0 ps against 60 ps,
-  `u_line_store/ls_seg[43]_reg/CLK`), every other check passing
-  (`runs/release_1_4.rst`, section 4.4). The pin needs a clock buffer of
-  its own, which the timing ECO gives only beyond 25 um; its own checks,
-  views and clock-tree record wait for that. The grade passed sign-off in
-  the same run, but release 1.4 is one release, so neither is signed off
-  as release 1.4 yet.
+- The comment at the descriptor fill in `eco2/rtl.patch` still says that
+  the stored valid bit is cleared for a key field of another block; the
+  fill compares key bits 31:16 only (Specification, section 3.1). A change
+  to the RTL patch redoes both layouts from synthesis, so the comment waits
+  for the next layout of release 1.4.
+- The threshold-swap session reads -999.7 ps of setup at FF after its
+  swaps, where sign-off reads +271.4 ps; a session with the same database
+  and extraction and no swap reads +271.4 ps. Its setup guard reads that
+  session's slacks. Not traced further.
+- The flow checks TT hold nowhere; sign-off read +20.0 ps and +20.2 ps.
 - The bench's reset_fabric run fails at seeds 4, 9 and 18 of 1 to 25 on
   release 1.4's RTL (and on release 1.2's): a request accepted before a
   fabric reset is still open 400 cycles after it. The registers run fails
