@@ -397,10 +397,16 @@ ECO2_RECORD=--record G900_RECORD=--record`` ran end to end.
 - Threshold swaps on that database, at the fast corner alone: worst hold
   -12.3 ps before, +0.4 ps after, 12 swaps on 9 instances (run clean10: 11
   on 8), ``u_intake/ready_q_reg/D`` at RVT throughout. That session's
-  setup again read -999.7 ps after the swaps; a session that loaded the
-  same database and extraction with no swap read +271.4 ps at FF, the
-  figure that sign-off read. The artifact follows ``replace_cell`` in the
-  session and was not traced further.
+  setup again read -999.7 ps after the swaps (``report_worst_slack
+  -max``). Probes on the same database and extraction, at the fast corner
+  alone: with no swap, +271.4 ps, the figure that sign-off read; with the
+  12 swaps made by ``replace_cell`` one after another, +271.4 ps after
+  each; and a copy of the step's script, which reproduced -999.7 ps, gave
+  +271.4 ps for ``clk_core``, +497.7 ps for the path-delay group and
+  +1106.3 ps for ``clk_fabric`` by ``report_checks`` right after it. The
+  figure appears only in the step's own sequence of path searches and
+  swaps, and ``report_checks`` finds no path behind it; its cause was not
+  traced further.
 - The final report read +5.67 ps of setup (run clean10: +10.35 ps).
 
 5.2 Sign-off

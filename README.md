@@ -269,10 +269,13 @@ Open for release 1.4:
   fill compares key bits 31:16 only (Specification, section 3.1). A change
   to the RTL patch redoes both layouts from synthesis, so the comment waits
   for the next layout of release 1.4.
-- The threshold-swap session reads -999.7 ps of setup at FF after its
-  swaps, where sign-off reads +271.4 ps; a session with the same database
-  and extraction and no swap reads +271.4 ps. Its setup guard reads that
-  session's slacks. Not traced further.
+- The threshold-swap session's `report_worst_slack -max` reads -999.7 ps
+  at FF after its swaps, where sign-off reads +271.4 ps. In a copy of the
+  session, `report_checks` after the swaps read +271.4 ps for `clk_core`
+  and no negative slack in any group, and the same swaps made by
+  `replace_cell` without the session's path searches left the figure at
+  +271.4 ps. The step's setup guard reads pins' `slack_max` in that
+  session, which was not checked against a fresh session.
 - The flow checks TT hold nowhere; sign-off read +20.0 ps and +20.2 ps.
 - The bench's reset_fabric run fails at seeds 4, 9 and 18 of 1 to 25 on
   release 1.4's RTL (and on release 1.2's): a request accepted before a
