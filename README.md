@@ -255,8 +255,8 @@ Closed:
 - Layout and sign-off of both configurations (run clean11, 8daffb3): SIGNOFF
   PASS for each, with their own checks, clock-tree records and hand-off
   views (`runs/release_1_4.rst`, section 5).
-- CI: `.ci/run` on a clean clone of cf3cc87, with an empty HOME, passed in
-  21 min 24 s (the commits after it change documents only): the model tests, the counter-wrap proof, lock, design,
+- CI: `.ci/run` on a clean clone of c76a55f, with an empty HOME, passed in
+  16 min 45 s (the commits after it change documents only): the model tests, the counter-wrap proof, lock, design,
   bench, coverage and mutants of release 1.4, the own checks on bad inputs,
   both placements side by side with their early sign-off runs, the grade's
   bench at 1.111 ns, and the checks of the repair and grade patches.
