@@ -83,7 +83,7 @@ own-checks:
 
 ci: model-test formal function own-checks places early g900-early floorplan-checks g900-function \
 	test-g900-sdc test-g900-src test-eco2-src
-	$(MAKE) -C flow test-chain-trace THREADS=$(THREADS)
+	$(MAKE) -C flow test-chain-trace test-restart THREADS=$(THREADS)
 	$(MAKE) test-power-sources ODB=$(CURDIR)/build/flow/results/asap7/warmouth_mtt/base/2_floorplan.odb
 
 # -----------------------------------------------------------------------------

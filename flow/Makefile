@@ -6,6 +6,8 @@
 PROJECT_DIR := $(abspath $(CURDIR)/..)
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= python3
+# pytest comes from PyPI, for the system Python
+PYTEST      ?= python3 -m pytest
 THREADS     ?= 8
 
 BUILD    := $(PROJECT_DIR)/build/flow
@@ -30,7 +32,7 @@ OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 .PHONY: g900-eco g900-design-files g900-synth g900-floorplan g900-place g900-cts g900-route g900-finish \
 	platform design-files synth floorplan place cts route finish eco eco1-synth eco1-place eco1 restart check early \
 	check-floorplan check-final vt-share vt-share-final image-final unit-cells report-place image test-check-floorplan \
-	test-chain-trace test-vt-share views path-groups hold-buffers clean
+	test-chain-trace test-restart test-vt-share views path-groups hold-buffers clean
 
 # -----------------------------------------------------------------------------
 # Seven-layer platform
@@ -48,7 +50,10 @@ $(PLATFORM)/config.mk: platform/derive_platform.py
 # ORFS compares dates, so a fresh checkout would redo every stage. restart.py
 # compares the contents of each stage's inputs with those recorded at its
 # last run, removes the results from the first changed stage on, and dates
-# the kept ones after the sources.
+# the kept ones after the sources. The stages after synthesis count the
+# netlist that it writes in place of the design's sources, so a change to
+# the sources that leaves the netlist as it was (a comment) redoes synthesis
+# alone.
 RESTART = $(PYTHON_EXE) scripts/restart.py --project $(PROJECT_DIR) --results $(RESULTS) --logs $(LOGS) \
 	--design eco2/design.json --add cts=flow/release/config.mk --add cts=flow/g900/settings/cts.mk \
 	--add grt=flow/hooks/grt_pre.tcl
@@ -66,12 +71,14 @@ design-files:
 		test -s $(PROJECT_DIR)/$$file || { echo "flow: $$file is missing; run make eco2-src"; exit 1; }; \
 	done
 
-# Each stage up to the target is run and recorded in turn, so that a stage
-# that fails leaves the record of those before it and a restart begins there.
+# Each stage up to the target is checked, run and recorded in turn, so that a
+# stage that fails leaves the record of those before it and a restart begins
+# there, and the stages held while synthesis is redone are judged on its
+# netlist before the next stage runs.
 # $(1) ORFS, $(2) the restart command, $(3) the last stage
 STAGE_ORDER := synth floorplan place cts route finish
 stages_to = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call stages_to,$(1),$(wordlist 2,9,$(2))))
-staged = for stage in $(call stages_to,$(3),$(STAGE_ORDER)); do $(1) $$stage && $(2) record || exit 1; done
+staged = for stage in $(call stages_to,$(3),$(STAGE_ORDER)); do $(2) check && $(1) $$stage && $(2) record || exit 1; done
 
 synth floorplan place cts route finish: %: platform design-files restart
 	@$(call staged,$(ORFS),$(RESTART),$*)
@@ -428,6 +435,12 @@ test-chain-trace: platform
 	fi
 	@grep -q "FAIL chain 5 starts at port scan_in\[0\]" $(LOGS)/check_floorplan_chain.log
 	@echo "test-chain-trace: the broken chain was rejected"
+
+# restart.py's decisions on a small made-up project: unchanged inputs, a
+# source change that leaves the netlist, a netlist change, and changed inputs
+# of a later stage
+test-restart:
+	$(PYTEST) -q tests/test_restart.py
 
 test-vt-share:
 	@if $(PYTHON_EXE) scripts/vt_share.py $(PROJECT_DIR)/tests/cases/vt_share/slvt_heavy.v --top slvt_heavy; then \

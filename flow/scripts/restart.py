@@ -5,17 +5,29 @@
 # =============================================================================
 """Keeps stage results whose inputs are unchanged in content.
 
-ORFS decides by file dates, so a fresh checkout would redo every stage. Each
-stage's hash covers the contents of its own inputs and the hash of the stage
-before it. 'check' removes the results from the first changed stage on and
-dates the kept results after every source, in their old order; 'record'
-stores the hash of every result that exists after a run.
+ORFS decides by file dates, so a fresh checkout would redo every stage. The
+synthesis stage's hash covers the design's sources and its own inputs. Every
+later stage reads the design only through the netlist and SDC that synthesis
+writes, so its hash covers those, without Yosys's source attributes (a file's
+path and line), the synthesis inputs other than the design's sources, its own
+inputs and those of the stages between.
+
+'check' is called before each stage. Where the synthesis inputs changed, it
+removes synthesis's results and moves the later stages' results, logs and
+hashes into held/; the next check, once synthesis has run, brings back each
+held stage whose hash still matches, in flow order, and removes the rest.
+Otherwise it removes the results from the first changed stage on. Kept
+results are then dated after every source, in their old order, with those
+brought back after the new ones. 'record' stores the hash of every stage
+whose first result exists after a run.
 """
 
 import argparse
 import hashlib
 import json
 import os
+import re
+import shutil
 import sys
 import time
 from pathlib import Path
@@ -48,6 +60,17 @@ STAGES = [
                 "6_final.v", "6_final.sdc", "6_final.spef"], []),
 ]
 
+# What the stages after synthesis read of its results. 1_synth.odb is made
+# from these and the platform, which is among the synthesis inputs.
+NETLIST = ["1_2_yosys.v", "1_2_yosys.sdc", "1_synth.sdc"]
+
+# Yosys writes each source attribute on a line of its own.
+SOURCE_ATTRIBUTE = re.compile(rb'^[ \t]*\(\* src = "[^"\n]*" \*\)\n', re.MULTILINE)
+
+# ORFS names the logs of a step by its number, so a log whose name starts
+# with 2 to 6 belongs to the stages after synthesis.
+LATER_LOG = re.compile(r"^[2-6]_")
+
 
 def stage_list(swaps, additions):
     renamed = dict(swap.split("=", 1) for swap in swaps)
@@ -60,22 +83,104 @@ def stage_list(swaps, additions):
     return stages
 
 
-def stage_hashes(project, design_file, stages):
+def netlist_content(results):
+    """The netlist and SDCs that synthesis wrote, or None before it has run."""
+    paths = [results / name for name in NETLIST]
+    if not all(path.is_file() for path in paths):
+        return None
+    return b"".join(path.name.encode() + b"\0" + SOURCE_ATTRIBUTE.sub(b"", path.read_bytes()) + b"\0"
+                    for path in paths)
+
+
+def stage_hashes(project, design_file, stages, results):
+    """Each stage's hash in flow order; a later stage's is None while
+    synthesis's results are missing."""
     design = json.loads((project / design_file).read_text())
-    digest = hashlib.sha256()
-    digest.update(json.dumps({key: design.get(key) for key in ("top", "files", "inc")}).encode())
-    hashes = []
-    for name, _results, inputs in stages:
-        files = []
-        for entry in inputs:
-            files.extend(design["files"] if entry == "@design" else [entry])
-        for file in files:
-            path = project / file
-            if not path.is_file():
-                sys.exit(f"restart: {file} is missing")
-            digest.update(file.encode() + b"\0" + path.read_bytes() + b"\0")
-        hashes.append((name, digest.hexdigest()[:20]))
+
+    def content(file):
+        path = project / file
+        if not path.is_file():
+            sys.exit(f"restart: {file} is missing")
+        return file.encode() + b"\0" + path.read_bytes() + b"\0"
+
+    (first_name, _results, first_inputs), later_stages = stages[0], stages[1:]
+    first = hashlib.sha256(json.dumps({key: design.get(key) for key in ("top", "files", "inc")}).encode())
+    later = hashlib.sha256(json.dumps({"top": design.get("top")}).encode())
+    for entry in first_inputs:
+        if entry == "@design":
+            for file in design["files"]:
+                first.update(content(file))
+        else:
+            first.update(content(entry))
+            later.update(content(entry))
+    hashes = [(first_name, first.hexdigest()[:20])]
+
+    netlist = netlist_content(results)
+    if netlist is not None:
+        later.update(netlist)
+    for name, _results, inputs in later_stages:
+        for file in inputs:
+            later.update(content(file))
+        hashes.append((name, later.hexdigest()[:20] if netlist is not None else None))
     return hashes
+
+
+def hold_later_stages(results, logs, stages):
+    """Moves the later stages' results, logs and hashes into held/."""
+    held = results / "held"
+    if held.exists():
+        return
+    later = [result for _name, stage_results, _inputs in stages[1:] for result in stage_results]
+    moving = [results / result for result in later if (results / result).exists()]
+    if not moving:
+        return
+    for folder in ("results", "logs", "stamps"):
+        (held / folder).mkdir(parents=True, exist_ok=True)
+    for path in moving:
+        path.rename(held / "results" / path.name)
+    if logs and logs.is_dir():
+        for path in logs.iterdir():
+            if path.is_file() and LATER_LOG.match(path.name):
+                path.rename(held / "logs" / path.name)
+    for name, _results, _inputs in stages[1:]:
+        stamp = results / "stamps" / name
+        if stamp.exists():
+            stamp.rename(held / "stamps" / name)
+    print("restart: the inputs of stage synth changed, it is redone, and the later stages are held "
+          "until its netlist is compared")
+
+
+def restore_later_stages(results, logs, stages, hashes):
+    """Brings back the held stages whose hashes match, in flow order; returns
+    the files brought back."""
+    held = results / "held"
+    restored = []
+    kept_majors = set()
+    for (name, digest), (_name, stage_results, _inputs) in zip(hashes[1:], stages[1:]):
+        stamp = held / "stamps" / name
+        present = all((held / "results" / result).exists() for result in stage_results[:1])
+        if digest is None or not present or not stamp.exists() or stamp.read_text().strip() != digest:
+            if present:
+                print(f"restart: the netlist or the inputs of stage {name} changed, "
+                      "it is redone with every stage after it")
+            break
+        (results / "stamps").mkdir(exist_ok=True)
+        stamp.rename(results / "stamps" / name)
+        for result in stage_results:
+            path = held / "results" / result
+            if path.exists():
+                path.rename(results / result)
+                restored.append(results / result)
+                kept_majors.add(result.split("_", 1)[0])
+    if logs and logs.is_dir() and (held / "logs").is_dir():
+        for path in (held / "logs").iterdir():
+            if path.name.split("_", 1)[0] in kept_majors:
+                path.rename(logs / path.name)
+                restored.append(logs / path.name)
+    if restored:
+        print(f"restart: the netlist is unchanged, so {len(restored)} held results and logs stand")
+    shutil.rmtree(held)
+    return restored
 
 
 def main():
@@ -91,36 +196,46 @@ def main():
 
     stamps = args.results / "stamps"
     stages = stage_list(args.swap, args.add)
-    hashes = stage_hashes(args.project, args.design, stages)
+    hashes = stage_hashes(args.project, args.design, stages, args.results)
 
     if args.action == "record":
         stamps.mkdir(parents=True, exist_ok=True)
         for (name, digest), (_name, results, _inputs) in zip(hashes, stages):
-            if all((args.results / result).exists() for result in results[:1]):
+            if digest is not None and all((args.results / result).exists() for result in results[:1]):
                 (stamps / name).write_text(digest + "\n")
         return
 
+    restored = []
     changed = None
     for index, ((name, digest), (_name, results, _inputs)) in enumerate(zip(hashes, stages)):
         stamp = stamps / name
         present = (args.results / results[0]).exists()
+        if index == 0 and (args.results / "held").is_dir():
+            if present and stamp.exists() and stamp.read_text().strip() == digest:
+                restored = restore_later_stages(args.results, args.logs, stages, hashes)
+                continue
         if not present or not stamp.exists() or stamp.read_text().strip() != digest:
             changed = index
-            if present:
+            if index == 0:
+                hold_later_stages(args.results, args.logs, stages)
+            elif present:
                 print(f"restart: inputs of stage {name} changed, it is redone with every stage after it")
             break
 
     removed = stages[changed:] if changed is not None else []
+    if changed == 0:
+        removed = stages[:1]
     for _name, results, _inputs in removed:
         for result in results:
             (args.results / result).unlink(missing_ok=True)
 
     # Kept results are dated just now, in their old order, so that ORFS finds
-    # them newer than every checked-out source.
+    # them newer than every checked-out source; those brought back from held/
+    # come after synthesis's new ones.
     kept = [path for path in args.results.iterdir() if path.is_file()]
     if args.logs and args.logs.is_dir() and changed is None:
         kept += [path for path in args.logs.iterdir() if path.is_file()]
-    kept.sort(key=lambda path: path.stat().st_mtime)
+    kept.sort(key=lambda path: (path in restored, path.stat().st_mtime))
     now = time.time()
     for rank, path in enumerate(kept):
         stamp_time = now - (len(kept) - rank) * 0.001
