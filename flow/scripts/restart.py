@@ -6,20 +6,9 @@
 """Keeps stage results whose inputs are unchanged in content.
 
 ORFS decides by file dates, so a fresh checkout would redo every stage. The
-synthesis stage's hash covers the design's sources and its own inputs. Every
-later stage reads the design only through the netlist and SDC that synthesis
-writes, so its hash covers those, without Yosys's source attributes (a file's
-path and line), the synthesis inputs other than the design's sources, its own
-inputs and those of the stages between.
-
-'check' is called before each stage. Where the synthesis inputs changed, it
-removes synthesis's results and moves the later stages' results, logs and
-hashes into held/; the next check, once synthesis has run, brings back each
-held stage whose hash still matches, in flow order, and removes the rest.
-Otherwise it removes the results from the first changed stage on. Kept
-results are then dated after every source, in their old order, with those
-brought back after the new ones. 'record' stores the hash of every stage
-whose first result exists after a run.
+stages after synthesis count its netlist, without Yosys's source attributes,
+in place of the design's sources, so a comment in the RTL redoes synthesis
+alone. While synthesis runs, the later stages wait in held/.
 """
 
 import argparse
