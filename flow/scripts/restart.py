@@ -49,9 +49,10 @@ STAGES = [
                 "6_final.v", "6_final.sdc", "6_final.spef"], []),
 ]
 
-# What the stages after synthesis read of its results. 1_synth.odb is made
-# from these and the platform, which is among the synthesis inputs.
-NETLIST = ["1_2_yosys.v", "1_2_yosys.sdc", "1_synth.sdc"]
+# What the stages after synthesis read of its results. 1_synth.odb and
+# 1_synth.sdc are made from these and the platform, which is among the
+# synthesis inputs. OpenROAD writes 1_synth.sdc's derates in no fixed order.
+NETLIST = ["1_2_yosys.v", "1_2_yosys.sdc"]
 
 # Yosys writes each source attribute on a line of its own.
 SOURCE_ATTRIBUTE = re.compile(rb'^[ \t]*\(\* src = "[^"\n]*" \*\)\n', re.MULTILINE)

@@ -51,10 +51,12 @@ def flow(tmp_path):
                               capture_output=True, text=True, check=True)
         return done.stdout
 
-    def stage(name, text=None):
+    def stage(name, text=None, sdc="1_synth.sdc"):
         _name, stage_results, _inputs = next(entry for entry in restart.STAGES if entry[0] == name)
         for result in stage_results:
             (results / result).write_text(text if text is not None and result == "1_2_yosys.v" else result)
+        if name == "synth":
+            (results / "1_synth.sdc").write_text(sdc)
         (logs / (stage_results[0].rsplit(".", 1)[0] + ".log")).write_text(name)
         run("record")
 
@@ -86,7 +88,7 @@ def test_comment_and_checkout_change_keeps_the_later_stages(flow):
     assert "later stages are held" in output
     assert not (results / "1_2_yosys.v").exists()
     assert not any((results / result).exists() for result in later_results())
-    stage("synth", netlist(place="two", line="5"))
+    stage("synth", netlist(place="two", line="5"), sdc="derates in another order")
     output = run("check")
     assert "held results and logs stand" in output
     assert "every stage's inputs are unchanged" in output
