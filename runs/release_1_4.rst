@@ -454,3 +454,79 @@ warmouth_mtt_eco2: 30 passed; not applicable: frozen, antenna, levels,
 faults" and "SIGNOFF PASS warmouth_mtt_900: 31 passed; not applicable:
 antenna, levels, faults"; each ``record`` check passed 20 of 20 items
 against ``runs/signoff.csv``.
+
+6 Run clean12
+=============
+
+Run clean12 continued in the same checkout. It corrects the comment at the
+descriptor fill in ``eco2/rtl.patch`` (1585e11), five lines as before, so
+that no source line moves. Until then the flow's stamps chained every stage
+from the RTL, and any change to the patch would have laid out both
+configurations again from synthesis.
+
+6.1 The flow restart and the comment
+------------------------------------
+
+``flow/scripts/restart.py`` (4d97cc7, 7920fd7) now lets the stages after
+synthesis count the netlist that it writes, ``1_2_yosys.v`` without its
+``src`` attribute lines, and ``1_2_yosys.sdc``, in place of the RTL. When
+the synthesis inputs change, the later stages' results, logs and stamps
+wait in ``held/``. The check before the next stage brings back each held
+stage whose stamp still matches, in flow order, and dates them after the
+new synthesis results. ``make -C flow test-restart`` (in ``make ci``) runs
+five cases on a small made-up project. It failed when the attribute filter
+was taken out (two cases), when the dating order was taken out, and when
+``1_synth.sdc`` was counted (one case each).
+
+- In a scratch clone, the new comment synthesized to run clean11's netlist
+  and RTLIL, byte for byte once the clone's path in the source attributes
+  was mapped back.
+- In the clone, with the sources of run clean11, the old script read every
+  stage of both configurations unchanged. The new script then recorded the
+  stamps and read every stage unchanged, with both synthesis stamps equal
+  to the old ones. A copy of both build folders was kept.
+- First start, at 1585e11 with 4d97cc7's script: the 850 MHz block's held
+  stages stood, and its base results were byte-identical to the copy,
+  except the GDS, which ORFS streams again from the DEF on every make. The
+  grade's netlist and ``1_2_yosys.sdc`` were unchanged too, but OpenROAD
+  wrote two derate pairs of ``1_synth.sdc`` in another order. That file was
+  then counted, so the grade's floorplan ran again, and the run was stopped
+  in its tapcell step. Both build folders were restored from the copy, the
+  script stopped counting ``1_synth.sdc`` (7920fd7), and the stamps were
+  recorded again with run clean11's sources in place.
+- Second start, at 7920fd7: each synthesis ran again and "restart: the
+  netlist is unchanged, so 66 held results and logs stand". Every later
+  stage read unchanged, and the ECO, clock pin and threshold-swap steps
+  stood.
+
+6.2 Sign-off
+------------
+
+``make signoff THREADS=7 G900_THREADS=7 ECO2_RECORD=--record
+G900_RECORD=--record`` returned 0 after 62 min on run clean11's databases.
+Both sign-off runs wrote rows of ``runs/signoff.csv`` equal to the
+committed ones. The table gives their figures.
+
+======================  ==============================  ==============================
+Item                    850 MHz block                   Grade
+======================  ==============================  ==============================
+Sign-off                PASS, 29 passed                 PASS, 30 passed
+Setup SS                +24.2 ps                        +41.5 ps
+Hold FF                 +8.6 ps                         +9.2 ps
+Power on the workload   33.76 mW                        35.22 mW
+Placed cells            46,328                          45,893
+SLVT share              13.6%                           12.5%
+Hold buffers            4,636                           4,279
+Hand-off SDC            12 slacks within 1.0 ps         12 slacks within 1.0 ps
+Model check             6 modes and corners in bounds   6 modes and corners in bounds
+======================  ==============================  ==============================
+
+The own checks of both final layouts, both clock-tree records and
+``make test-clock-tree`` passed as in run clean11 (section 5.2).
+
+At 7920fd7, in the same clone, ``signoff run --release`` of each
+configuration (7 cores each, side by side, 18 min) read "SIGNOFF PASS
+warmouth_mtt_eco2: 30 passed; not applicable: frozen, antenna, levels,
+faults" and "SIGNOFF PASS warmouth_mtt_900: 31 passed; not applicable:
+antenna, levels, faults". Each ``record`` check passed 20 of 20 items
+against ``runs/signoff.csv``.

@@ -31,8 +31,11 @@ Both configurations are placed, clocked and routed anew from synthesis:
 the 850 MHz block as `signoff/warmouth_mtt_eco2.toml` (limits
 `warmouth_mtt_eco2.limits.toml`, the block's) in `build/flow`, and the grade
 as `signoff/warmouth_mtt_900.toml` in `build/g900`, in the 850 MHz block's
-slot. Runs clean9, clean10 and clean11 ran in one clean clone
-(`runs/release_1_4.rst`, sections 3 to 5). The 850 MHz block builds its
+slot. Runs clean9 to clean12 ran in one clean clone
+(`runs/release_1_4.rst`, sections 3 to 6). The flow's stages after
+synthesis count the netlist that it writes, not the RTL, so the comment
+corrected at the descriptor fill (1585e11) redid synthesis alone, and both
+netlists came out as before. The 850 MHz block builds its
 tree with the grade's settings (89a4371), and its flow ends with two steps
 after its timing ECO: register clock pins over 50 ps at SS move to the
 nearest leaf of their own tree, after which every signal is routed again
@@ -41,24 +44,23 @@ hold at the fast corner alone is mended by threshold swaps that change no
 wire (`flow/scripts/eco_vt_hold.tcl` and `eco_vt_apply.tcl`, 6e36809 and
 65477b4).
 
-In run clean11 (the clone at 8daffb3), `make signoff THREADS=7
+In run clean12 (the clone at 7920fd7), `make signoff THREADS=7
 G900_THREADS=7 ECO2_RECORD=--record G900_RECORD=--record` returned 0, with
 every own check, view check and model check of both configurations
 passing:
 
 - "SIGNOFF PASS warmouth_mtt_eco2: 29 passed; not applicable: frozen,
-  antenna, levels, faults, record" (its rows of `runs/signoff.csv`,
-  51564db).
+  antenna, levels, faults, record".
 - "SIGNOFF PASS warmouth_mtt_900: 30 passed; not applicable: antenna,
-  levels, faults, record" (its rows as written in run clean10, equal in
-  run clean11).
+  levels, faults, record".
 
-At 51564db, which adds the 850 MHz block's rows, `signoff run --release`
-of each configuration on those databases read "SIGNOFF PASS
-warmouth_mtt_eco2: 30 passed; not applicable: frozen, antenna, levels,
-faults" and "SIGNOFF PASS warmouth_mtt_900: 31 passed; not applicable:
-antenna, levels, faults", each `record` check comparing its 20 rows.
-Release 1.4 is therefore signed off in both configurations.
+Both wrote rows of `runs/signoff.csv` equal to the committed ones (runs
+clean10 and clean11). At 7920fd7, `signoff run --release` of each
+configuration on those databases read "SIGNOFF PASS warmouth_mtt_eco2: 30
+passed; not applicable: frozen, antenna, levels, faults" and "SIGNOFF PASS
+warmouth_mtt_900: 31 passed; not applicable: antenna, levels, faults", each
+`record` check comparing its 20 rows. Release 1.4 is therefore signed off
+in both configurations. The table gives the figures of run clean12.
 
 | | 850 MHz block (release 1.4) | 900 MHz grade (release 1.4) |
 |---|---|---|
@@ -252,9 +254,12 @@ Closed:
   sections 3.1, 5.2 and 6.2 (with the rule at the pins for two resets), the
   Specification, sections 2, 3.1, 5.6, 6.2 to 6.5 and 8, the integration
   notes, section 3, and the testbench's runs in `doc/verification.rst`.
-- Layout and sign-off of both configurations (run clean11, 8daffb3): SIGNOFF
+- Layout and sign-off of both configurations (run clean12, 7920fd7): SIGNOFF
   PASS for each, with their own checks, clock-tree records and hand-off
-  views (`runs/release_1_4.rst`, section 5).
+  views (`runs/release_1_4.rst`, sections 5 and 6). The databases are run
+  clean11's.
+- The comment at the descriptor fill in `eco2/rtl.patch` says what the fill
+  does (1585e11).
 - CI: `.ci/run` on a clean clone of c76a55f, with an empty HOME, passed in
   16 min 45 s (the commits after it change documents only): the model tests, the counter-wrap proof, lock, design,
   bench, coverage and mutants of release 1.4, the own checks on bad inputs,
@@ -264,11 +269,6 @@ Closed:
   SIGNOFF PASS in run clean8 and its hand-off views (sections below).
 
 Open for release 1.4:
-- The comment at the descriptor fill in `eco2/rtl.patch` still says that
-  the stored valid bit is cleared for a key field of another block; the
-  fill compares key bits 31:16 only (Specification, section 3.1). A change
-  to the RTL patch redoes both layouts from synthesis, so the comment waits
-  for the next layout of release 1.4.
 - The threshold-swap session's `report_worst_slack -max` reads -999.7 ps
   at FF after its swaps, where sign-off reads +271.4 ps. In a copy of the
   session, `report_checks` after the swaps read +271.4 ps for `clk_core`
