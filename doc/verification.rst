@@ -304,8 +304,10 @@ and memory of the design at random values.
        slave sees the core in reset, which must end as done at once or run.
      - R3, R4, R12
    * - ``+test=reset_fabric +seed=7``
-     - Fabric resets alone in traffic with ``req_valid`` held high, with the
-       fabric registers read back as cleared, intake closed until software
+     - Fabric resets alone in traffic with ``req_valid`` held high, after
+       each of which every request accepted before it must complete (within
+       400 cycles, seven register reads and 600 cycles more in release
+       1.4's bench), with the fabric registers read back as cleared, intake closed until software
        enables again, and fresh keys whose descriptors in the earlier table
        would fault. Counters kept through a fabric reset that follows a
        counter write (section 4.2). An ID read in the first cycle after
@@ -689,24 +691,31 @@ The following is not checked by the bench:
   addresses (section 8.1). Its write and read-back come before the first
   fault, when both revisions read 0 there, so the check passes in both and
   cannot tell them apart.
-* Requests in flight across a fabric reset at other seeds. The first phase
-  of the reset_fabric run allows 400 ``clk_core`` cycles after each reset for
-  every request accepted before it to complete, under read latencies of up
-  to 150 cycles and run and read backpressure. At seeds 4, 9 and 18 (of 1 to
-  25 tried) a request is still open then and the run fails, on release 1.2's
-  RTL as on release 1.4's; the sign-off run uses seed 7. Whether the bound
-  or the block is short has not been settled.
-* The registers run at seeds 3 and 4, which fails on release 1.2's RTL as on
-  release 1.4's; the sign-off run uses seed 5. The cause has not been read.
+* Requests in flight across a fabric reset, in release 1.2's bench. Its
+  reset_fabric run allows 400 ``clk_core`` cycles and seven register reads
+  after each reset for every request accepted before it to complete, and it
+  fails at seeds 4, 9 and 18 of 1 to 25. At those seeds the intake, S0 and
+  S1 held three requests that each missed the descriptor cache, whose reads
+  are made one at a time (Warmouth-MTT Specification, section 5.5), so the
+  last one's runs came 479 to 484 cycles after the reset. The Interface
+  Specification sets no bound there. Release 1.4's bench waits up to 600
+  cycles more for those requests.
+* The registers run of release 1.2's bench at seeds 3, 4, 15 and 20 of 1 to
+  25. Its rights faults ask for the rights that the region lacks, and at
+  those seeds the region grants all four, so the request of the
+  ``FAULT_OFFSET`` phase does not fault and the run fails. Release 1.4's
+  bench sends those requests to a copy of the region that lacks one right.
 * ``FAULT_INFO`` after a core reset outside the command phases.
   ``FAULT_INFO`` is compared only while the view of ``FAULT_STATUS`` has a
   bit set, so it is checked to read 0 after a core reset only in the phase
   of commands caught by a core reset (section 4.2).
 
-The last two items stay open for the 900 MHz grade. The grade must pass
-release 1.2's bench at its own period (Warmouth-MTT Architecture Plan,
-section 9), so the bench is held unchanged for it, and a new check would
-leave release 1.2 and the grade answering to different benches.
+The last three items stay open for the 900 MHz grade of release 1.3. That
+grade must pass release 1.2's bench at its own period (Warmouth-MTT
+Architecture Plan, section 9), so the bench is held unchanged for it, and a
+new check would leave release 1.2 and the grade answering to different
+benches. Release 1.4's bench passes the reset_fabric and registers runs at
+every seed from 1 to 25, on release 1.4's RTL.
 
 8. Fault offset register
 ========================
@@ -753,7 +762,9 @@ distance from ``req_va`` to the first byte of page 250 or page 160.
      - ``FAULT_OFFSET`` of each fault code
      - Seven faults, each the first after ``FAULT_STATUS`` is cleared: codes
        1 to 4 at the check, code 5 for a request from page 170, code 6 for
-       a request from page 2 and code 6 on a failed descriptor read.
+       a request from page 2 and code 6 on a failed descriptor read. Where
+       the region grants all four rights, release 1.4's bench makes the
+       rights fault on a copy of it, under a new key, that lacks one.
        ``FAULT_INFO`` and ``FAULT_OFFSET`` are read back to back, twice
        over, after each fault.
    * - ``+test=registers +seed=5``
