@@ -693,18 +693,20 @@ The following is not checked by the bench:
   cannot tell them apart.
 * Requests in flight across a fabric reset, in release 1.2's bench. Its
   reset_fabric run allows 400 ``clk_core`` cycles and seven register reads
-  after each reset for every request accepted before it to complete, and it
-  fails at seeds 4, 9 and 18 of 1 to 25. At those seeds the intake, S0 and
-  S1 held three requests that each missed the descriptor cache, whose reads
-  are made one at a time (Warmouth-MTT Specification, section 5.5), so the
-  last one's runs came 479 to 484 cycles after the reset. The Interface
-  Specification sets no bound there. Release 1.4's bench waits up to 600
-  cycles more for those requests.
-* The registers run of release 1.2's bench at seeds 3, 4, 15 and 20 of 1 to
-  25. Its rights faults ask for the rights that the region lacks, and at
-  those seeds the region grants all four, so the request of the
-  ``FAULT_OFFSET`` phase does not fault and the run fails. Release 1.4's
-  bench sends those requests to a copy of the region that lacks one right.
+  after each reset for every request accepted before it to complete. With
+  that bound, release 1.4's bench before its correction failed at seeds 4,
+  9 and 18 of 1 to 25. At those seeds the intake, S0 and S1 held three
+  requests that each missed the descriptor cache, whose reads are made one
+  at a time (Warmouth-MTT Specification, section 5.5), so the last one's
+  runs came 479 to 484 cycles after the reset. The Interface Specification
+  sets no bound there. Release 1.4's bench waits up to 600 cycles more for
+  those requests.
+* Rights faults in release 1.2's bench. Its registers run asks for the
+  rights that the region lacks, so a region that grants all four gives a
+  request that does not fault. Release 1.4's bench before its correction
+  failed that way at seeds 3, 4, 15 and 20 of 1 to 25, in the
+  ``FAULT_OFFSET`` phase. Release 1.4's bench sends those requests to a copy
+  of the region that lacks one right.
 * ``FAULT_INFO`` after a core reset outside the command phases.
   ``FAULT_INFO`` is compared only while the view of ``FAULT_STATUS`` has a
   bit set, so it is checked to read 0 after a core reset only in the phase

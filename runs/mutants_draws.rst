@@ -133,3 +133,45 @@ Interface Specification leaves free, so no check written from it can fail.
   so the fabric captures the count a few cycles after the core took the
   access. Both are values that the counter held during the transfer, and the
   specification does not fix the instant at which a read samples.
+
+4 Release 1.4's RTL
+===================
+
+The three draws were repeated on release 1.4's RTL with release 1.4's bench
+(cb847cc), by ``signoff run signoff/warmouth_mtt_eco2.toml --only mutants
+--seed S -j 2`` in run clean12's clone. The RTL differs from release 1.2's,
+so each seed drew other mutants than in section 1. The same draws on the
+bench before cb847cc gave the same counts and survivors. The table gives
+the counts as the tool printed them.
+
+=========  ================  ================
+Draw       All               Control
+=========  ================  ================
+seed 11    28 of 30 (93.3%)  18 of 20 (90%)
+seed 23    29 of 30 (96.7%)  19 of 20 (95%)
+seed 37    30 of 30 (100%)   20 of 20 (100%)
+=========  ================  ================
+
+Five of the six survivors have the place and kind of a survivor of
+section 3. Their loop indices were not read from the mutated netlists.
+
+* Seed 11, mutant 2: bit 1 of the constant inverted in the compare of
+  ``line_last_entry`` with ``entry_last`` (section 3, seed 11 mutant 1).
+* Seed 11, mutant 105: ``slot_tagged[13]`` stuck at 0 in ``tag_here``
+  (seed 11 mutant 106).
+* Seed 11, mutant 107: ``issue_grant`` stuck at 1 in ``issue_load`` (seed
+  11 mutant 108).
+* Seed 23, mutant 27: ``entry_last`` bit 0 stuck at 1 in ``line_bound``
+  (seed 23 mutant 27).
+* Seed 23, mutant 97: ``release_head`` inverted as the condition of
+  ``from_head`` (seed 23 mutant 98).
+
+The sixth is new in release 1.4. Seed 11, mutant 14, leaves
+``both_stage2_n`` of the core's reset synchronizer out of the asynchronous
+clear. An overlap of the two reset pins still clears ``both_stage1_n``, so
+``both_stage2_n`` falls at the first ``clk_core`` edge after the overlap
+and rises at the second, and ``rst_both`` is high at that second edge
+rather than from the overlap on. The core is in reset through that edge in
+both cases, and the record of owed reads is cleared there, so the state
+after the reset is the same. This was reasoned from the RTL and not
+proven.

@@ -136,7 +136,8 @@ never fired there, since no run changes an access's inputs during a reset.
 
 The registers run fails at seeds 3 and 4, and reset_fabric at seeds 4, 9
 and 18 (at 1.111 ns also seed 3), on release 1.2's RTL as on release 1.4's.
-These are not sign-off seeds, and they are listed as bench gaps.
+These are not sign-off seeds, and they were listed as bench gaps. Section 7
+finds both causes in the bench and corrects them.
 
 3 Run clean9
 ============
@@ -530,3 +531,99 @@ warmouth_mtt_eco2: 30 passed; not applicable: frozen, antenna, levels,
 faults" and "SIGNOFF PASS warmouth_mtt_900: 31 passed; not applicable:
 antenna, levels, faults". Each ``record`` check passed 20 of 20 items
 against ``runs/signoff.csv``.
+
+6.3 The threshold-swap guard
+----------------------------
+
+The swap step reads ``slack_max`` on the output of each cell before it
+swaps it, and skips the cell under 200 ps. A copy of the step with that
+reading printed, run on run clean11's ``5_route_before_vt.odb`` at the
+fast corner alone, made the step's 12 swaps and again read -999.7 ps by
+``report_worst_slack -max`` after them. A second session loaded the same
+database and extraction, made the 12 swaps in the same order by
+``replace_cell`` with no path search, and read each cell's output before
+its swap. Its 12 readings equalled the step's to the femtosecond, from
+302.9 ps (``u_intake/_489_``, before its second swap) to 442.7 ps
+(``input782``), and it too read -999.7 ps after the swaps. The figure
+therefore needs no path search, only the swaps and the pin readings
+between them. In run clean11's probe, which read the worst slack after
+each swap and no pin, it stayed at +271.4 ps. Its cause was not traced further. Sign-off reads +271.4 ps of
+setup at FF on the final database, above the guard's floor on every path.
+
+7 Bench corrections
+===================
+
+The reset_fabric and registers runs failed at some seeds on release 1.2's
+RTL and on release 1.4's alike (Testbench and Verification, section 7).
+Both causes were read in a local Verilator build of release 1.4's bench
+(``--binary --timing``, at ``-O0`` to shorten the compile, with a monitor
+of the design's state added in a scratch copy). Both lie in the bench, and
+``eco2/tb.patch`` now mends them in release 1.4's bench (cb847cc).
+
+7.1 Requests in flight across a fabric reset
+--------------------------------------------
+
+After each fabric reset of its first phase, the run waits 400 cycles and
+reads seven registers, then fails if a request accepted before the reset
+is still open, 460 to 481 cycles after it. At the failing seeds the open
+request was the last of three that each missed the descriptor cache. With
+one miss open at a time (Specification, section 5.5), their reads went one
+after another:
+
+=====  ====================  ==============  =========================
+Seed   Open request          Check at        Its last run
+=====  ====================  ==============  =========================
+4      tag 9b7               473 cycles      479 cycles after the reset
+9      tag 0e0               469 cycles      481 cycles after the reset
+18     tag 2d5, key 0x33c    460 cycles      484 cycles after the reset
+=====  ====================  ==============  =========================
+
+The monitor showed each step of those requests following a host-read
+return within 5 to 12 cycles, and the scoreboard matched every run against
+the reference model. With the wait raised to 1,000 cycles, the longest
+time to the last run over the 150 resets of seeds 1 to 25 was 505 cycles.
+The bench now waits up to 600 cycles more for the open requests before it
+fails. The failure message, which read "requests accepted earlier_reads a
+fabric reset did not complete", now reads "requests accepted before a
+fabric reset did not complete".
+
+7.2 Rights faults on a region with every right
+----------------------------------------------
+
+The registers run makes its rights faults with an access of the rights
+that the region lacks. The region's rights are drawn with bit 0 set, so at
+seeds 3, 4, 15 and 20 it granted all four, and the request asked for none.
+The block then gave one run with no fault, as the Interface Specification,
+section 4.3, requires, and the ``FAULT_OFFSET`` phase failed on "gave fault
+0 ..., expected fault 3". The counters phase made the same request, which
+only left fault 3 out there, since that phase counts at the ports. Where the
+region grants every right, the bench now writes a copy of it under a new
+key with rights 0x7 and asks for access 0x8.
+
+7.3 Runs
+--------
+
+In the local build of the corrected bench, reset_fabric and registers
+passed at seeds 1 to 25, and the twelve sign-off runs passed. Each change
+was seen to fail when taken back alone: with the copy granting every
+right, registers at seed 3 read "request key=0000083c ... access=8 ...
+gave fault 0 with tag 000, expected fault 3", and with no extra wait,
+reset_fabric at seed 4 read "requests accepted before a fabric reset did
+not complete". The sign-off seeds are unchanged (5 and 7), and at both
+the corrected code takes no other path than before. On release 1.2's RTL
+the corrected bench fails the same six runs with the same first errors as
+in section 2, and with the grade's RTL at 1.111 ns, reset_fabric and
+registers pass at seeds 1 to 25.
+
+In the clone pulled to cb847cc, ``make signoff THREADS=7 G900_THREADS=7
+ECO2_RECORD=--record G900_RECORD=--record`` returned 0 after 63 min, every
+flow stage standing. It read "SIGNOFF PASS warmouth_mtt_eco2: 29 passed"
+and "SIGNOFF PASS warmouth_mtt_900: 30 passed", with coverage and the
+default mutant draw as before (850 MHz block: 99.49% of lines, 99.06% of
+branches, 30 of 30 and 20 of 20), rows of ``runs/signoff.csv`` equal to the
+committed ones, and every own check, view check and model check passing as
+in section 6.2. At cb847cc, ``signoff run --release`` of each configuration
+(7 cores each, side by side, 17 min) read "SIGNOFF PASS warmouth_mtt_eco2:
+30 passed; not applicable: frozen, antenna, levels, faults" and "SIGNOFF
+PASS warmouth_mtt_900: 31 passed; not applicable: antenna, levels,
+faults", each ``record`` check passing 20 of 20 items.

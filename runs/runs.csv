@@ -39,5 +39,5 @@ clean10,2f3d524 with eco/rtl.patch and eco2/rtl.patch,eco 6_final of the 850 MHz
 clean10_g900,2f3d524 with eco/rtl.patch eco2/rtl.patch and g900/rtl.patch,eco 6_final of the grade (ECO's incremental route with -allow_congestion; 752 cells changed); SIGNOFF PASS warmouth_mtt_900 with 30 checks and its record rows written,41.5,0.0,,9.2,0,0,6939.7,runs/release_1_4.rst
 clean11,2f3d524 with eco/rtl.patch and eco2/rtl.patch,eco 6_final of the 850 MHz block after the clock pin step (one pin moved; every signal routed again) and 12 threshold swaps (8daffb3); make signoff returned 0: SIGNOFF PASS warmouth_mtt_eco2 with 29 checks and its record rows written,24.2,0.0,,8.6,0,0,6995.2,runs/release_1_4.rst
 clean11_g900,2f3d524 with eco/rtl.patch eco2/rtl.patch and g900/rtl.patch,run clean10's eco 6_final of the grade in the same make signoff: SIGNOFF PASS warmouth_mtt_900 with 30 checks against the 850 MHz block's new database,41.5,0.0,,9.2,0,0,6939.7,runs/release_1_4.rst
-clean12,2f3d524 with eco/rtl.patch and eco2/rtl.patch (comment at the fill corrected; 1585e11),run clean11's eco 6_final of the 850 MHz block: synthesis redone and its netlist unchanged so every later stage stood (7920fd7); make signoff returned 0: SIGNOFF PASS warmouth_mtt_eco2 with 29 checks and rows equal to the committed ones,24.2,0.0,,8.6,0,0,6995.2,runs/release_1_4.rst
-clean12_g900,2f3d524 with eco/rtl.patch eco2/rtl.patch and g900/rtl.patch (1585e11),run clean10's eco 6_final of the grade: synthesis redone and its netlist unchanged so every later stage stood (7920fd7); SIGNOFF PASS warmouth_mtt_900 with 30 checks and rows equal to the committed ones,41.5,0.0,,9.2,0,0,6939.7,runs/release_1_4.rst
+clean12,2f3d524 with eco/rtl.patch and eco2/rtl.patch (comment at the fill corrected; 1585e11),run clean11's eco 6_final of the 850 MHz block: synthesis redone and its netlist unchanged so every later stage stood (7920fd7); make signoff returned 0 there and again at cb847cc with the corrected bench: SIGNOFF PASS warmouth_mtt_eco2 with 29 checks and rows equal to the committed ones,24.2,0.0,,8.6,0,0,6995.2,runs/release_1_4.rst
+clean12_g900,2f3d524 with eco/rtl.patch eco2/rtl.patch and g900/rtl.patch (1585e11),run clean10's eco 6_final of the grade: synthesis redone and its netlist unchanged so every later stage stood (7920fd7); SIGNOFF PASS warmouth_mtt_900 with 30 checks at 7920fd7 and at cb847cc and rows equal to the committed ones,41.5,0.0,,9.2,0,0,6939.7,runs/release_1_4.rst

@@ -44,10 +44,10 @@ hold at the fast corner alone is mended by threshold swaps that change no
 wire (`flow/scripts/eco_vt_hold.tcl` and `eco_vt_apply.tcl`, 6e36809 and
 65477b4).
 
-In run clean12 (the clone at 7920fd7), `make signoff THREADS=7
-G900_THREADS=7 ECO2_RECORD=--record G900_RECORD=--record` returned 0, with
-every own check, view check and model check of both configurations
-passing:
+In run clean12 (the clone at cb847cc, with release 1.4's corrected
+bench), `make signoff THREADS=7 G900_THREADS=7 ECO2_RECORD=--record
+G900_RECORD=--record` returned 0, with every own check, view check and
+model check of both configurations passing:
 
 - "SIGNOFF PASS warmouth_mtt_eco2: 29 passed; not applicable: frozen,
   antenna, levels, faults, record".
@@ -55,7 +55,7 @@ passing:
   levels, faults, record".
 
 Both wrote rows of `runs/signoff.csv` equal to the committed ones (runs
-clean10 and clean11). At 7920fd7, `signoff run --release` of each
+clean10 and clean11). At cb847cc, `signoff run --release` of each
 configuration on those databases read "SIGNOFF PASS warmouth_mtt_eco2: 30
 passed; not applicable: frozen, antenna, levels, faults" and "SIGNOFF PASS
 warmouth_mtt_900: 31 passed; not applicable: antenna, levels, faults", each
@@ -248,18 +248,23 @@ Closed:
   and, with the grade's patch, at 1.111 ns, and six of them fail on release
   1.2's RTL, one or more for each repair (`runs/release_1_4.rst`, section 2).
   Coverage (99.49% of lines, 99.06% of branches) and the default mutant draw
-  (30 of 30, control 20 of 20) pass on its RTL (a sign-off run of
-  `--only coverage,mutants` in a copy of 9bad7f3). CI runs all of these.
+  (30 of 30, control 20 of 20) pass on its RTL and bench (run clean12's
+  sign-off at cb847cc). CI runs all of these.
 - The documents say what release 1.4 does: the Interface Specification,
   sections 3.1, 5.2 and 6.2 (with the rule at the pins for two resets), the
   Specification, sections 2, 3.1, 5.6, 6.2 to 6.5 and 8, the integration
   notes, section 3, and the testbench's runs in `doc/verification.rst`.
-- Layout and sign-off of both configurations (run clean12, 7920fd7): SIGNOFF
+- Layout and sign-off of both configurations (run clean12, cb847cc): SIGNOFF
   PASS for each, with their own checks, clock-tree records and hand-off
-  views (`runs/release_1_4.rst`, sections 5 and 6). The databases are run
+  views (`runs/release_1_4.rst`, sections 5 to 7). The databases are run
   clean11's.
 - The comment at the descriptor fill in `eco2/rtl.patch` says what the fill
   does (1585e11).
+- Release 1.4's bench passes reset_fabric and registers at seeds 1 to 25
+  (cb847cc). Both failed at some seeds because of the bench: requests in
+  flight across a fabric reset were given too little time, and a region
+  with every right was used for a rights fault (`runs/release_1_4.rst`,
+  section 7). Release 1.2's bench, which is locked, keeps both faults.
 - CI: `.ci/run` on a clean clone of c76a55f, with an empty HOME, passed in
   16 min 45 s (the commits after it change documents only): the model tests, the counter-wrap proof, lock, design,
   bench, coverage and mutants of release 1.4, the own checks on bad inputs,
@@ -272,16 +277,15 @@ Open for release 1.4:
 - The threshold-swap session's `report_worst_slack -max` reads -999.7 ps
   at FF after its swaps, where sign-off reads +271.4 ps. In a copy of the
   session, `report_checks` after the swaps read +271.4 ps for `clk_core`
-  and no negative slack in any group, and the same swaps made by
-  `replace_cell` without the session's path searches left the figure at
-  +271.4 ps. The step's setup guard reads pins' `slack_max` in that
-  session, which was not checked against a fresh session.
+  and no negative slack in any group. The cause was not traced. The step's
+  setup guard reads each swapped cell's output `slack_max` in that
+  session, and a session that made the same swaps with no path search read
+  the same twelve values (302.9 to 442.7 ps, `runs/release_1_4.rst`,
+  section 6.3).
 - The flow checks TT hold nowhere; sign-off read +20.0 ps and +20.2 ps.
-- The bench's reset_fabric run fails at seeds 4, 9 and 18 of 1 to 25 on
-  release 1.4's RTL (and on release 1.2's): a request accepted before a
-  fabric reset is still open 400 cycles after it. The registers run fails
-  at seeds 3 and 4 on both. The sign-off runs use seeds 7 and 5
-  (`doc/verification.rst`, section 7).
+- The 850 MHz block's clock tree is recorded and not judged: 120.1 ps of
+  slew on a tree net at SS, where the grade's target is 100 ps
+  (`make clock-tree`, run clean12).
 - The miss rate of the Specification, section 10.4, is not measured by the
   project's own testbench.
 
@@ -290,8 +294,12 @@ Open from release 1.3, and not judged by `signoff`:
   run clean8); the causes were not separated (`runs/g900.rst`, section 5).
 - Six mutants of sign-off's draws with seeds 11, 23 and 37 survive on the
   release and patched RTL of release 1.2, and one more (seed 11 no. 99) on
-  the grade's (`runs/mutants_draws.rst`, `runs/g900.rst`, section 8); the
-  draws were not repeated on release 1.4's RTL.
+  the grade's (`runs/mutants_draws.rst`, `runs/g900.rst`, section 8). On
+  release 1.4's RTL and bench the same draws leave six survivors (28 of 30
+  and 18 of 20, 29 of 30 and 19 of 20, 30 of 30 and 20 of 20), five of the
+  kinds found before and one in the new reset stages, which was reasoned
+  to change nothing at the ports (`runs/mutants_draws.rst`, section 4).
+  They were not repeated on the grade's RTL of release 1.4.
 - The timing views are fitted at three drivers and one load. An off-point
   between them was recorded, not judged (`make model-offpoint`).
 - The SRAM figures rest on the kit's typical-only view.
