@@ -265,9 +265,10 @@ Closed:
   flight across a fabric reset were given too little time, and a region
   with every right was used for a rights fault (`runs/release_1_4.rst`,
   section 7). Release 1.2's bench, which is locked, keeps both faults.
-- CI: `.ci/run` on a clean clone of c76a55f, with an empty HOME, passed in
-  16 min 45 s (the commits after it change documents only): the model tests, the counter-wrap proof, lock, design,
-  bench, coverage and mutants of release 1.4, the own checks on bad inputs,
+- CI: `.ci/run` on a clean clone of 0855b8c, with an empty HOME, passed in
+  16 min 40 s (the commits after it change documents only): the model
+  tests, the counter-wrap proof, lock, design, bench, coverage and mutants
+  of release 1.4, the own checks on bad inputs, the flow restart's test,
   both placements side by side with their early sign-off runs, the grade's
   bench at 1.111 ns, and the checks of the repair and grade patches.
 - Release 1.3 (dc8b1eb): release 1.2 and the 900 MHz grade, each with
@@ -317,7 +318,7 @@ rumur (Debian's package, for `make model`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests on release 1.4's model, the counter-wrap proof, `signoff run --only lock,design,bench,coverage,mutants` of release 1.4 (850 MHz), the grade's lock, design and bench, the own checks on bad inputs, both configurations' flows through placement side by side, both early sign-off runs, the floorplan, chain and Vt checks, the feed points and the checks of the repair and grade patches |
+| `make ci` | the test command: the reference model's tests on release 1.4's model, the counter-wrap proof, `signoff run --only lock,design,bench,coverage,mutants` of release 1.4 (850 MHz), the grade's lock, design and bench, the own checks on bad inputs, both configurations' flows through placement side by side, both early sign-off runs, the floorplan, chain and Vt checks, the flow restart's test, the feed points and the checks of the repair and grade patches |
 | `make bench` | lock, design and testbench of release 1.4 through `signoff` |
 | `make model` | the Murphi models |
 | `make formal` | the counter-wrap proof and its refuted copy |
